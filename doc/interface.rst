@@ -141,12 +141,12 @@ slot states:
 * A load starts when the previous load has taken all its beats and each buffer
   that it writes is free or loading. Until then ``load_ready`` stays low.
 * A compute starts when both its buffers are loaded, its slot is free, no
-  bypass-map write is waiting (see Registers), and the start gap below has
+  bypass-map write is waiting (see Spare column), and the start gap below has
   passed.
 * An unload starts when its slot is full.
 
-Each command waits in an input stage until its queue has room, and holds back
-the commands behind it. The host must therefore keep this order on the command
+Each queue holds four commands. A command waits in a two-entry input stage
+until its queue has room, and holds back the commands behind it. The host must therefore keep this order on the command
 port: the loads that fill a compute's buffers come before it, and the unload of
 a slot comes after the compute that fills it and before any compute that uses
 the slot again. A compute may use a buffer that the previous compute still
@@ -189,9 +189,11 @@ buffer is written on every cycle while the other is read.
 Throughput
 ~~~~~~~~~~
 
-The ``ACTIVE`` register counts the cycles in which at least one MAC of some
-block is in the array. A block alone is active for K + 46 cycles (PE (15, 31)
-finishes 46 cycles after PE (0, 0)). Sixteen blocks at K = 256 with a block
+The ``ACTIVE`` register holds the number of cycles from the first MAC cycle
+after it was cleared to the latest MAC cycle since then, idle gaps included.
+A write to ``ACTIVE`` clears it, also in a cycle that would count.
+A block alone is active for K + 46 cycles (PE (15, 31) finishes 46 cycles
+after PE (0, 0)). Sixteen blocks at K = 256 with a block
 period of P cycles give 15 P + 302 active cycles, and the engine's throughput is
 16 x 16 x 32 x 256 MACs divided by that count. The requirement is at least 480
 of the peak 512 MACs a cycle.
@@ -205,8 +207,9 @@ residue of a 32-bit two's-complement value v with unsigned reading u and sign s
 is (u mod 3 - s) mod 3, because 2^32 mod 3 = 1. On the first mismatch the error
 log records the result's row (0 to 15) and column (0 to 31), and counts later
 mismatches. Mismatches seen in the same cycle are taken in order of row. The
-log holds until it is cleared. The unloaded result is the value as it left the
-array, with the flipped bit, so the host can see it.
+log holds until it is cleared. A mismatch in the cycle of a clear starts the
+new log. The unloaded result is the value as it left the array, with the
+flipped bit, so the host can see it.
 
 ``irq_fault`` is high while the log is valid and ``CONTROL.irq_enable`` is set.
 
@@ -215,7 +218,9 @@ Error injection
 
 A write to ``INJECT`` with ``arm`` set chooses a logical row, column and bit.
 The PE at that position flips that bit of its sum in the next block it
-completes, once. A flip changes the value by 2^b, which is never 0 mod 3, so the
+completes, once. The logical column is mapped to a physical one through the
+bypass map in force when the block completes. An arm that arrives in the
+cycle in which that PE completes a block applies to its next block. A flip changes the value by 2^b, which is never 0 mod 3, so the
 log always records the injected row and column.
 
 Spare column
@@ -318,8 +323,8 @@ reset          clears                                                       mini
 
 During a core reset the ring node answers every request with an error. After a
 ring reset the node starts by treating the core as in reset, and answers with
-an error until it has seen the core out of reset, which takes a few ring
-cycles. A ring reset alone never changes a register. A core reset while a write
+an error until it has seen the core out of reset, which takes at most 4 ring
+cycles after both resets have ended. A ring reset alone never changes a register. A core reset while a write
 is in flight may or may not apply it, and its answer is an error. The core
 accepts its first command within 8 core_clk cycles of the end of a core reset.
 
