@@ -1,0 +1,187 @@
+Khaki-MMA design review
+=======================
+
+The architecture was reviewed before design work started, by working concrete
+cases through it and recomputing its budgets. Findings R1 to R11 came from the
+first pass and R12 to R15 from a second pass over the corrected architecture.
+The fixes below are part of the Khaki-MMA design specification and, where they
+show at the ports, of the Khaki-MMA interface. Bench runs are runs of the
+top-level testbench chosen with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A K = 256 block and a K = 4 block started 256 cycles apart finish only
+       4 cycles apart, and column j of the second block writes into the drain
+       slot of the first block's column j - 4. K 4 then 1 and K 40 then 10
+       fail the same way.
+     - high
+     - Drain slots follow finish times. Block n + 1 starts
+       max(K(n), K(n) - K(n+1) + 32) cycles after block n.
+     - bench run ``falling_k``, and an assertion in the tile that a drain
+       write never meets a valid slot
+   * - R2
+     - Load beats carry no type. If one load's activation transfer ends and
+       the next load opens when a buffer is released inside the engine, the
+       host cannot tell whether the next beat is activation or weight, and one
+       beat of disagreement shifts all later beats. At start-up a weight block
+       split over several loads deadlocks against the compute that needs it.
+     - high
+     - A load opens both transfers when it starts, only once its buffers are
+       free or loading, and holds ``load_ready`` low until then. Beats come
+       activation, activation, weight while both remain. Each load brings one
+       activation block and a quarter of the next weight block, and the first
+       load a whole weight block, so the order follows from the commands
+       alone.
+     - bench runs ``startup_stream``, ``load_gaps`` and ``workload``
+   * - R3
+     - Nine K = 4 computes to slots 0 to 7 and then slot 0 again keep each
+       result buffer written on every cycle. The unload of slot 0 never gets a
+       read, and block 8 overwrites it. At K = 256 the same happens when
+       ``unload_ready`` stays low for more than eight blocks.
+     - high
+     - Slots are free, filling, full or unloading, and a compute waits for a
+       free slot. Unload reads give way to collector writes.
+     - bench runs ``short_k_slots`` and ``unload_backpressure``
+       (``unload_ready`` low for 2,000 cycles at K = 256)
+   * - R4
+     - A read answer is ready two or more ring cycles after its request while
+       the node is forwarding a packet for another node. A fixed one-cycle
+       forward has nowhere to put the answer.
+     - high
+     - Forwarding is never delayed, and an answer waits until the node's input
+       is idle. The master's rules are stated in the
+       Khaki-MMA interface (see R15).
+     - bench run ``ring_forwarding``
+   * - R5
+     - ``ring_rst_n`` falls just after a core edge has captured a write
+       request. The core sees a one-cycle request with the address and data
+       that the reset cleared and writes 0 into a register, which can turn the
+       column repair off. A core reset with a request pending can leave the
+       request high, so the write happens after the reset.
+     - high
+     - A ring reset clears only the request flop. Address and data have no
+       reset and change only while request and acknowledge are both low. The
+       core acts only on a rising request. The ring side's copy of the core's
+       reset state starts as in reset, and a core reset lasts at least 4 ring
+       cycles.
+     - bench run ``reset_ring_transfer``, each reset at every core cycle of
+       one transfer from a random start state
+   * - R6
+     - Shifting 0s through a reset synchronizer on a scan chain resets every
+       core flop, the rest of the chain included.
+     - high
+     - The reset synchronizers are the only flops off the chains. The other
+       flops take the synchronized reset synchronously, and the tester holds
+       both reset ports inactive while shifting.
+     - scan shift simulation of all chains of both levels, with patterns of 0s
+       and 1s
+   * - R7
+     - A bypass-map write lands at t0 + 100 of a K = 256 block. Physical
+       column 4 takes activations one k early and another column's weights,
+       and the spare adds onto stale contents. All residues still match, and no
+       interrupt is raised.
+     - high
+     - A bypass-map write is held, with its ring answer, until the array and
+       the drain are empty.
+     - bench run ``bypass_mid_block``
+   * - R8
+     - With 16 cycles of hand-over, 16 blocks at K = 256 take 15 x 272 + 256 +
+       46 = 4,382 cycles for 2,097,152 MACs, 478.6 a cycle, below 480.
+     - medium
+     - 4 cycles of hand-over are planned (499.1 MACs a cycle) and 12 allowed
+       (485.2), with the array's fill skew counted in the window.
+     - bench run ``workload_stretched``, each hand-over stretched to 12
+       cycles, at least 480 MACs a cycle
+   * - R9
+     - At about 1.6 W/mm2, single-point M9 feeds 50 um apart give about 2.7%
+       of static drop at the top, over its 1.5% share. The worst is the
+       north-west corner with four SRAMs (28 mW).
+     - high
+     - Each feed is a pad-sized stretch (about 16 um) of M9 strap on a 50 um
+       pitch per rail, stated as an assumption in the specification and the
+       integration notes. The north-west corner is checked first.
+     - signoff ir on khaki_mma with those feeds, worst drop at the SRAM corner
+       and at the grid's centre
+   * - R10
+     - Hold at FF of the hop from the east column of tile (r, 1) to column 0
+       of tile (r, 2), across the root of the H-tree. 20 ps of spread, 25 ps
+       of OCV on the clock path not common to both ends, 10 ps of uncertainty
+       and 5 ps of hold time against 45 to 52 ps of clock-to-Q and mux leave
+       -8 to -15 ps, before the tile's own skew.
+     - medium
+     - The hop's hold budget counts the spread, the OCV on that path, the
+       tile's edge-to-edge skew and the uncertainty. Each tile carries the
+       hold delay for its hop inputs, set by a minimum input delay in its SDC,
+       and the channels stay plain.
+     - flat timing at FF (scripts/flat_timing.tcl), worst hold at each of the
+       24 tile boundaries and each feeder edge
+   * - R11
+     - At SS with OCV, clock-to-Q (70 to 87 ps), setup (15 to 30 ps), the
+       30 ps uncertainty and about 43 ps of late derate take 158 to 190 ps of the
+       accumulate loop, not 100. The add and the select have about 820 ps, not
+       900.
+     - medium
+     - The loop budget is about 820 ps. Error injection is applied outside the
+       loop, and the SLVT share is planned against that figure and the 35%
+       cap.
+     - signoff timing on mma_tile at SS, loop slack of each PE, then flat
+       timing at SS (scripts/flat_timing.tcl) for each of the 16 tiles
+   * - R12
+     - A bypass-map write arrives while the compute queue is full of K = 256
+       computes whose buffers keep being loaded. Because blocks overlap in the
+       array (a period of 260 cycles against 302 in the array), it never
+       empties, and the write waits as long as the host keeps sending. Since
+       the ring master waits for each answer, no other register, the error log
+       included, can be read meanwhile.
+     - high
+     - A pending bypass-map write stops all new compute starts until the new
+       map has reached the tile. The write then waits only for the blocks
+       already started.
+     - bench run ``bypass_full_queue``, answer within the bound and results
+       against the model
+   * - R13
+     - Four computes share one weight block. If each compute freed both of its
+       buffers, the second compute would find its weight buffer free and wait
+       for a load that the host never sends. If none freed them, the
+       activation buffer would stay loaded and the next load would wait forever.
+     - high
+     - The compute command carries a release bit for each buffer. After the
+       block's last read a buffer becomes free if its bit is set, and returns
+       to loaded otherwise.
+     - bench runs ``buffer_release`` and ``workload``
+   * - R14
+     - From a random start state, a core reset clears the bypass map and
+       closes the spare column's clock gate before the spare's valid flags,
+       which reset synchronously, have seen a clock edge. They keep the values
+       they came up with. The first bypass-map write then lets a stale valid
+       drain slot out of the spare, and the collector writes it into a result
+       buffer.
+     - high
+     - The spare's clock gate, and any other gate in front of control flops,
+       is forced open while the tile's reset is asserted.
+     - bench run ``spare_after_reset`` from a random start state
+   * - R15
+     - The master sends a read to one node and, before its answer, a packet
+       for another. The first node's answer becomes ready while the second
+       packet passes through it, the packet's bytes are forwarded in its
+       place, and the answer is lost. A second request to a node that holds a
+       bypass write finds its only handshake busy.
+     - medium
+     - Only one request may be unanswered on the whole ring. The master waits
+       for each answer, that of a held bypass write included, before it sends
+       another packet.
+     - bench runs ``ring_forwarding`` and ``bypass_full_queue``, with the
+       testbench's master keeping the rule
+
+The first pass also noted that the weight SRAMs have all their pins on the
+macro's west edge, so they can face west or east but not south toward the
+grid. The floorplan mirrors one of them, and the two face each other across
+the column feeder's origin. The CI check of macro orientation covers it.

@@ -1,0 +1,565 @@
+Khaki-MMA design specification
+==============================
+
+Khaki-MMA is an output-stationary INT8 systolic matrix engine, one of eight
+in the NPU of an automotive ADAS SoC. Each command computes one 16 x 32 block
+of 32-bit sums, C = A x W, over a depth K of 1 to 256. We build it on ASAP7 as
+sixteen copies of one hardened tile in a 4 x 4 grid, under a top level that
+holds the eight SRAMs, the operand feeders, the drain collector, the
+sequencer, the configuration registers and the ring node. It must close at
+1.0 GHz at SS, 0.63 V and 100 C with 5% OCV, and meet hold at FF.
+
+What the engine shows at its ports and registers is given in the Khaki-MMA
+interface, which this document does not repeat. Here we describe how the
+engine is built and why its sizes and budgets are what they are.
+
+Levels and names
+----------------
+
+======  =============  ===================================================  =================
+level   module         contents                                             planned cells
+======  =============  ===================================================  =================
+tile    ``mma_tile``   4 x 9 PEs (8 columns and a spare), column bypass,    26,000
+                       weight remap, injection decode
+top     ``khaki_mma``  16 tiles, 8 SRAMs, row and column feeders, drain     17,000 of its own
+                       collector, sequencer, load and unload units,
+                       configuration registers, ring node
+======  =============  ===================================================  =================
+
+The whole engine is about 433,000 placed cells (16 x 26,000 + 17,000). The
+tiles are instances ``u_tile_<r>_<c>``, with r counting tile rows from the
+north and c tile columns from the west. The top's ports are grouped by the
+prefixes ``cmd_``, ``load_``, ``unload_``, ``irq_``, ``ring_`` and ``scan_``.
+
+The rows per tile are one constant of the package (``ROWS``). We plan 4, and 3
+is accepted, with MACs and throughput in proportion. The figures below are for
+4 rows.
+
+Clocks, modes and resets
+------------------------
+
+============  ============================  =================================
+clock         period                        reaches
+============  ============================  =================================
+``core_clk``  1.0 ns                        tiles, SRAMs and all of the top
+                                            but the ring node
+``ring_clk``  5.0 ns, asynchronous to       ring node
+              ``core_clk``
+============  ============================  =================================
+
+``core_clk`` is the command clock of the chip's LPDDR5-8000 channels and also
+clocks the NPU fabric. The engine has two modes. In ``func`` both clocks run
+at their own periods and ``scan_enable`` is low. In ``shift`` both clocks run
+at 10 ns and ``scan_enable`` is high.
+
+The resets ``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
+asynchronously and released through a synchronizer in its own domain. The
+other flops take their domain's synchronized reset as a synchronous input, and
+only control flops (valids, states, counters, configuration) are reset. Each
+tile gets a registered copy of the core reset from the top. What each reset
+clears is described under Configuration ring and resets.
+
+Data flow
+---------
+
+Activation row i and weight column j of depth index k meet in PE (i, j) in
+cycle t0 + k + i + j. The row feeder reads one activation word (one k for 16
+rows, 8 bits each) a cycle from the active activation buffer, appends the
+mod-3 residue of each byte and delays row i by i cycles. The column feeder
+does the same with one weight word (32 columns) and delays column j by j
+cycles. The flags ``valid``, ``first`` and ``last`` travel east with the
+activations, and a ``valid`` travels south with the weights so that idle
+registers can be clock-gated. Activations move one PE east and weights one PE
+south every cycle, across tile boundaries too.
+
+PE pipeline
+~~~~~~~~~~~
+
+=============  ==========================================  ======
+stage          holds                                       flops
+=============  ==========================================  ======
+operand        activation 8, residue 2, valid, first,      24
+               last, weight 8, residue 2, valid
+product        signed 16-bit product, its residue, flags   about 21
+accumulator    32-bit sum, its residue, flags              about 36
+drain          drain register and drain pipeline           70
+               register, each 32 data, 2 residue, valid
+=============  ==========================================  ======
+
+The operand stage passes the activation east and the weight south. The
+product stage holds the product and the product of the operand residues,
+mod 3. The accumulator takes the product alone when ``first`` is set and adds
+it to the sum otherwise, and its residue follows the same rule, mod 3.
+
+The accumulate loop runs from the product register through the add and the
+first-of-block select back to the accumulator, in one cycle. It cannot be
+pipelined, and it decides whether 1.0 GHz closes (see Clock, power and timing
+budgets). Nothing else is allowed into it. When the accumulator holds the
+block's last sum, the sum and its residue are copied into the drain register
+on the next edge, and the error injection is applied on that copy, outside
+the loop.
+
+At K = 256 the sum stays far inside 32 bits. A product is at most 128 x 128 =
+2^14 in magnitude, so 256 of them stay below 2^22, and no rounding or
+saturation ever occurs.
+
+Drain and start gap
+~~~~~~~~~~~~~~~~~~~
+
+Each row's drain chain runs east through the drain register and the drain
+pipeline register of each active PE, across the four tiles of the row, and
+shifts every cycle with a valid bit. PE (i, j) writes its drain register at
+W + j, where W = t0 + K + 2 + i, and takes the empty slot that is passing at
+that moment. A slot needs two cycles per PE, so the result of column j leaves
+the grid's east edge at W + 63 - j. A row's 32 results therefore leave on 32
+consecutive cycles, column 31 first, and row i runs one cycle behind
+row i - 1.
+
+Slots are fixed by when blocks finish, not when they start. Block n + 1 must
+start at least K(n) cycles after block n, because its first product replaces
+the sum in the accumulator, and it must finish at least 32 cycles after block
+n, or a PE's write lands in a slot that block n still uses. The sequencer
+leaves a start gap of
+
+   max(K(n), K(n) - K(n+1) + 32)
+
+cycles. Take a K = 256 block followed by a K = 4 block. Started 256 cycles
+apart they would finish only 4 cycles apart, and column j of the second block
+would overwrite the slot of the first block's column j - 4. With the rule the
+second block starts 284 cycles after the first, and its results follow
+directly behind. A string of short blocks runs at one block every 32 cycles.
+
+A single drain register per PE would have to wait for the row's last PE and
+then shift all 32 results out under one enable that reaches across four tiles
+in a cycle, 64 cycles a block. The second register costs 35 flops per PE
+(1,260 a tile), and we pay that instead.
+
+A drain slot carries 32 data bits, 2 residue bits and a valid bit. The drain
+collector on the grid's east edge delays the first three rows of each tile
+row by 3, 2 and 1 cycles so that the four rows line up, checks each value
+against its residue, and writes one 128-bit word (four rows of one column)
+per cycle into that tile row's result buffer. The drain never stalls.
+
+Memories
+--------
+
+All eight memories are kit SRAMs behind the project's wrappers
+(``mma_sram_256x128`` and ``mma_sram_256x256``). Each is single port with one
+cycle of read latency. Their Liberty is typical only, so sign-off derates them
+by 10%, and figures that rest on them are estimates.
+
+==============================  ====================  =============  ==========================  ===========================
+buffers                         macro                 size (um)      word                        placed
+==============================  ====================  =============  ==========================  ===========================
+2 activation, ping-pong         ``fakeram_256x128``   16.7 x 84      one k for 16 rows           west edge, north end
+2 weight, ping-pong             ``fakeram7_256x256``  33.3 x 84      one k for 32 columns        north edge, west end
+4 result, one per tile row      ``fakeram_256x128``   16.7 x 84      one column for 4 rows       east edge, beside its row
+==============================  ====================  =============  ==========================  ===========================
+
+All pins of these macros are on the west edge, on M4. The macros are mirrored
+to face the logic they serve, and not rotated. The activation buffers are
+mirrored to face east, toward the row feeder. The two weight buffers face each
+other across the column feeder's origin. The result buffers face west, toward
+the collector, unmirrored. A result buffer holds 8 block slots of 32 words.
+
+Commands, loads and throughput
+------------------------------
+
+The command port takes loads, computes and unloads, which run in three
+in-order queues and meet only through the states of the buffers and slots. The
+Khaki-MMA interface (Buffers, slots and order of execution) gives the state
+changes and the rules of who waits for whom. Two of those rules shape the
+design:
+
+* A compute names a release bit for each of its buffers. After the block's
+  last read a buffer becomes free if its bit is set and returns to loaded
+  otherwise. That is how one weight block serves four activation blocks, and
+  how a compute can reuse a buffer that the compute before it still reads.
+
+* A result slot is free, filling, full or unloading, and a compute waits for a
+  free slot. Unload reads give way to collector writes in the same result
+  buffer, because the drain never stalls.
+
+The activation buffers set the rate. At K = 256 a block reads 256 activation
+words in 256 cycles, and the next block's 256 words must be written into the
+other buffer in the same time, so the idle activation buffer is written on
+every cycle. A 256-bit load beat carries two activation words, which take two
+write cycles, or one weight word. Because the beats carry no type, a load
+opens both of its transfers when it starts, and its beats come activation,
+activation, weight while both have beats left, then the rest of the longer
+one. A two-beat skid lets each weight beat through while the activation buffer
+keeps writing.
+
+In steady state each load brings one activation block and a quarter (64 words)
+of the next weight block, into the weight buffer that the running group of
+four blocks does not use. The first load brings a whole weight block. Four
+blocks need 512 activation beats and one weight block 256, exactly 2 to 1. The
+load port is then busy 768 of 1,024 cycles and the unload port (64 beats a
+block) 256. The Khaki-MMA interface (Host load schedule) gives the sequence.
+
+Each activation buffer is read for 256 cycles and written for 256 cycles in
+each pair of block periods, with two hand-overs (last read to first write, and
+last write to first read). With h cycles for each hand-over, the block period
+is P = 256 + h. The workload runs 16 blocks at K = 256, each weight block used
+for four activation blocks, and counts 16 x 16 x 32 x 256 = 2,097,152 MACs
+from the first to the last MAC cycle of the array. PE (15, 31) finishes 46
+cycles after PE (0, 0), which makes the window 15 P + 256 + 46 cycles.
+
+==========================  ==========  ===============
+block period P              window      MACs per cycle
+==========================  ==========  ===============
+260 (h = 4, planned)        4,202       499.1
+268 (h = 12, allowed)       4,322       485.2
+271 (h = 15, limit)         4,367       480.2
+272 (h = 16)                4,382       478.6, too few
+==========================  ==========  ===============
+
+The requirement is at least 480 of the 512 MACs a cycle, a ratio of 0.9375.
+
+Spare column, error injection and residues
+------------------------------------------
+
+Each tile has a register field (enable and physical column 0 to 7) that marks
+one of its columns faulty. Each physical column p takes its activation and
+drain inputs from column p - 1, or from p - 2 when p - 1 is the faulty one,
+through a 2:1 mux, and the hop across a bypassed column also takes one cycle.
+Weight pins carry logical columns. The tile remaps them to physical columns at
+its north edge (physical p takes logical p below the faulty column and p - 1
+above it) and back at its south edge. The spare, physical column 8, takes the
+last logical position when a fault is set and is clock-gated otherwise. The
+selects are static, but every bypass path is timed as one cycle, with no
+exception on it.
+
+A write to the bypass map is held, with its ring answer, until the array and
+the drain are empty, because a change in mid-block corrupts results in a way
+that the residue check cannot see. While the write is pending, no compute
+starts until the new map has reached the tile's registers. The write then
+completes in bounded time even with a full compute queue. It waits only for
+the blocks already started, and the last of them leaves the drain about K + 90
+core cycles after its first read (4 cycles of read, feeder and hop, K + 17 to
+the drain write of PE (15, 0), 63 along the row and a few in the collector).
+
+The spare column's clock gate, and any other gate in front of control flops,
+is forced open while the tile's reset is asserted. The valid flags behind them
+reset synchronously and would otherwise keep whatever they held, so a stale
+drain slot could leave the spare when it is enabled again.
+
+The error-injection register names a logical row (0 to 15), column (0 to 31)
+and bit (0 to 31). The top decodes it to a strobe for one tile, with row,
+column and bit fields common to all tiles. The tile keeps the logical column
+and finds the physical PE through the bypass map in force when the block
+completes, so a bypass write between the arm and the block still hits the
+named position. That PE flips the chosen bit of its sum as it copies the sum
+into the drain register, in the next block it completes, once. The residue
+that travels with the value is the accumulator's. The flip changes the value
+by 2^b, which is 1 or 2 mod 3 and never 0, and the collector therefore logs
+the injected row and column.
+
+The feeders and the collector work out residues the same way. A value v of n
+bits with unsigned reading u and sign bit s has v = u - s 2^n, and 2^8 and
+2^32 are both 1 mod 3, which makes the residue of v equal to
+(u mod 3 - s) mod 3. Residues are kept as 0, 1 or 2.
+
+Configuration ring and resets
+-----------------------------
+
+The ring node is the only logic on ``ring_clk``. It takes bytes on
+``ring_in_data`` with ``ring_in_valid`` and drives ``ring_out_data`` with
+``ring_out_valid``. It consumes the packets addressed to its ``ring_node_id``
+strap and forwards all other bytes unchanged one cycle later. Forwarding is
+never delayed, and an answer waits in the node until its input is idle. Only
+one request may be unanswered on the whole ring, and the master waits for each
+answer, that of a held bypass write included, before it sends another packet.
+With that rule no byte can arrive while a node sends its answer. The packet
+format and the master's rules are in the Khaki-MMA interface (Configuration
+ring).
+
+The registers (bypass map, injection, error log, control, activity count) live
+on ``core_clk``. A ring access crosses through one request and acknowledge
+handshake with two-flop synchronizers. The address and data registers have no
+reset and change only while request and acknowledge are both low, and the core
+acts only on a rising request. Of the crossing, a ring reset clears only the
+request flop, and a ring reset alone changes no register. A core reset clears
+the whole core domain, configuration included. The ring side keeps a
+synchronized copy of the core's reset state, which starts as in reset, and the
+node answers with an error until it has seen the core out of reset.
+
+The minimum reset lengths follow from what each reset must clear. A core reset
+reaches the top's flops at once through its synchronizer and the tiles one
+edge later through their reset registers, and one more edge clears them, so a
+few core cycles would do. The 32 core cycles of the Khaki-MMA interface
+(Resets) leave wide margin. A core reset must also last 4 ring cycles, so that
+the ring side sees the core in reset (up to three ring edges through its
+synchronizer) and drops a pending request before the core leaves reset.
+Otherwise the core would find the request still high after reset and act on
+it. A ring reset needs its synchronizer and one clearing edge, which 4 ring
+cycles cover.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Floorplan
+---------
+
+The sizes here are planned and will be confirmed by the first synthesis.
+
+Tile
+~~~~
+
+The tile's area follows from its cell count. About 5,400 of its 26,000 cells
+are the PEs' scan flops (36 PEs of about 150 flops, at 0.36 um2 for an
+SDFHx1), which take about 1,970 um2. The other 20,600 cells (multipliers,
+adders, muxes, gates and buffers) average about 0.12 um2 and take about 2,430
+um2. At 58% utilization the 4,400 um2 of cells need about 7,600 um2, which at
+1.6 to 1 gives an outline of about 110 x 69 um.
+
+The PEs are placed in a 4 x 9 grid of placement regions of about 12 x 17 um,
+which keeps each PE's accumulate loop inside its region. A region has about
+120 um2 of cells at 58%, one PE. The spare is the east column. The edge muxes
+and the injection decode share the space around the regions.
+
+=============  ================================================  ======
+edge           pins                                              count
+=============  ================================================  ======
+west           activation in (13) and drain in (35), each row    192
+               at its height
+east           activation out and drain out, matching the west   192
+north          weight in (11) for each logical column, at its    88
+               column's position
+south          weight out, matching the north, and near the      110
+               middle the clock, reset, bypass, injection and
+               scan pins
+=============  ================================================  ======
+
+Matching positions make each tile-to-tile hop a straight wire across the
+channel. Signals use M1 to M6, and the power pins are M6 straps.
+
+Top
+~~~
+
+The top is about 580 x 470 um at 53%. The 4 x 4 grid of tiles fills the
+middle with plain channels of 10 um, and strips around it hold the rest.
+
+===================================================================  ========  =========
+part                                                                 width um  height um
+===================================================================  ========  =========
+tile grid, 4 x 110 + 3 x 10 by 4 x 69 + 3 x 10                       470       306
+west strip (activation buffers, row feeder, load bus pipeline)       about 55
+east strip (drain collector, result buffers)                         about 55
+north strip (weight buffers 84 um tall, column feeder, sequencer,              about 110
+ring node)
+south strip (command, load and unload units, their pins)                       about 54
+die                                                                  580       470
+===================================================================  ========  =========
+
+The tiles (121,440 um2) and the SRAMs (14,010 um2) fill 49.7% of the 272,600
+um2 die. At 53% that leaves about 9,000 um2 for the top's own cells. The
+17,000 planned cells take about 4,800 um2, because some 11,000 of them are
+scan flops, mostly the feeders' skew stages (about 8,100). The remaining 4,000
+um2 or so is for the clock tree, the hold buffers at the SRAM inputs, and
+repair.
+
+Both operand sources meet in the north-west corner, where PE (0, 0) starts
+every block. The activation buffers sit on the west edge at the north end,
+with the row feeder between them and the grid. The weight buffers sit on the
+north edge at the west end, with the column feeder along the grid's north
+edge. Each skew chain runs away from the corner, and the delay stages of a
+lane carry it to its row or column on the way. The drain collector runs down
+the grid's east edge with the result buffers outside it, one beside each tile
+row. A result buffer is 84 um tall against a tile row pitch of 79 um, and the
+column of four reaches about 30 um past the grid.
+
+The command, load, unload and interrupt pins are on the south edge, with load
+at the west end, unload at the east end and command in the middle. The 256-bit
+load bus is pipelined up the west side to the activation and weight buffers.
+The ``core_clk``, ``core_rst_n`` and scan pins are on the south edge too, near
+the middle. The sequencer sits in the north strip east of the weight buffers,
+and the ring node sits at the north edge beside its pins, ``ring_clk``,
+``ring_rst_n`` and ``ring_node_id`` included. Signals use M1 to M7, and M8 and
+M9 carry power only.
+
+Clock, power and timing budgets
+-------------------------------
+
+Clock
+~~~~~
+
+The top's ``core_clk`` tree is a balanced H-tree from the port to the sixteen
+tile clock pins, with separate balanced branches to the SRAMs and to the top's
+own registers. Insertion from the ``core_clk`` port to any flop must stay
+within 595 ps and skew within 100 ps, because the same root feeds the fabric
+and DMA neighbours.
+
+=====================================  ======
+part                                   ps
+=====================================  ======
+port to tile clock pins (H-tree)       330
+tile clock pin to its flops            220
+margin                                 45
+insertion limit                        595
+=====================================  ======
+
+The arrival spread between adjacent tiles is planned at 20 ps at most.
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+===============================================  ===============
+term at SS with OCV                              ps
+===============================================  ===============
+cycle                                            1,000
+setup uncertainty                                30
+clock-to-Q (SDFHx1, LVT)                         70 to 87
+setup                                            15 to 30
+late derate, 5% of the data path                 about 43
+left for the add and the select                  about 820
+===============================================  ===============
+
+The overhead is 158 to 190 ps, which leaves the add and the select 810 to 842
+ps. The injection adds nothing to the loop. The SLVT share is planned against
+that figure and the cap of 35% SLVT cells at each level, and LVT is
+unrestricted.
+
+Operand hops
+~~~~~~~~~~~~
+
+Each operand and drain hop, the bypass hop included, is flop to flop in one
+cycle, with a few tens of ps of wire and two muxes (the remap or bypass mux on
+each side). Setup is easy there. Hold at FF is not, for a hop that crosses a
+channel between tiles or from a feeder into a tile.
+
+===================================================  ===============
+term at FF                                           ps
+===================================================  ===============
+arrival spread between adjacent tiles                20
+5% OCV on the separate clock paths, about 500 ps     25
+hold uncertainty                                     10
+hold time of the capturing flop                      about 5
+total, before the tile's own edge-to-edge skew       about 60
+clock-to-Q and output mux                            45 to 52
+short by                                             8 to 15, plus edge skew
+===================================================  ===============
+
+Each tile therefore carries the hold delay for its hop inputs, and the
+channels stay plain. Two numbers in the tile's SDC, both against the tile's
+mean clock arrival, set it up. The hop outputs get a minimum output delay that
+keeps them from changing within 35 ps of the mean arrival, which the 45 ps of
+clock-to-Q and mux meet with 10 ps left for the tile's own edge skew. The hop
+inputs get a minimum input delay of 35 - 20 - 25 = -10 ps, because a
+neighbour's edge can arrive earlier by the spread and the OCV. The tile's hold
+repair then adds what the hold time, the uncertainty and its skew need, and
+the same figures serve all 16 tiles. For setup the SDC gives each hop port
+600 ps outside the tile, the cycle being split as 400 ps in each tile and
+200 ps in the channel.
+
+Ports and crossings
+~~~~~~~~~~~~~~~~~~~
+
+======================================  ====================================
+path                                    budget outside the engine
+======================================  ====================================
+command, both ways                      550 ps
+load, both ways                         400 ps
+unload, both ways                       400 ps
+interrupt out                           500 ps
+ring, both ways                         2.25 ns
+======================================  ====================================
+
+Budgets count from the mean clock arrival at the port registers. The
+uncertainty is 30 ps for setup on ``core_clk``, 150 ps on ``ring_clk``, and
+10 ps for hold on both. The ring and core domains meet only in the request and
+acknowledge handshake, whose data holds still for at least two cycles of the
+capturing clock. Those paths are bounded at one ``core_clk`` period, without a
+hold check. The reset ports are asynchronous and get a bound of one period of
+their clock into their synchronizers.
+
+Power
+~~~~~
+
+Static IR drop is at most 2% per rail, and the drops of the two levels add.
+The tile keeps 0.5%, and the top, whose currents cross the whole die, keeps
+1.5%. The analysis takes 9 mW for each 256x256 and 5 mW for each 256x128 SRAM.
+
+We assume that the top is fed like a flip-chip block. Each feed is a pad-sized
+stretch of M9 strap, about 16 um long, on a 50 um pitch per rail. Single-point
+feeds at that pitch read about 2.7% at our estimated density of 1.6 W/mm2, so
+we do not use them. The north-west corner, with four SRAMs (28 mW) and both
+feeder origins, is the first place to check.
+
+Scan and test
+-------------
+
+All flops are scan flops except the two reset synchronizers. They need an
+asynchronous reset, which no ASAP7 scan flop has, and they stay off the chains
+so that shifting 0s cannot reset the design. The others take their reset
+synchronously, and the tester holds both reset ports inactive while shifting.
+Each clock gate has its test enable tied to ``scan_enable``.
+
+=============  ==========================================  ==========================
+chains         contents                                    length (estimate)
+=============  ==========================================  ==========================
+0 to 7         two for each tile row, each through the     about 10,800 flops
+               four tiles of its row from west to east
+8 to 11        the top's ``core_clk`` flops                about 2,800 flops
+12             the ring node                               about 200 flops
+=============  ==========================================  ==========================
+
+Chain 2r + c is chain c of tile row r. Chains do not mix clock domains and
+never end on a synchronizer's first stage. Each tile stitches its two chains
+by location, and the top joins them through the channels. At 100 MHz the
+longest chain takes about 110 us to load.
+
+Verification
+------------
+
+The specification and a bit-exact reference model come first. The
+self-checking testbench at the top, tb/khaki_mma_tb.sv, is written from this
+specification and the Khaki-MMA interface by someone other than the RTL's
+author, and a run is chosen with ``+test=NAME``. The tile is tested where it
+stands, by that testbench. Each run compares all unloaded results with the
+model.
+
+=========================  ==========================================================
+bench run                  covers
+=========================  ==========================================================
+``k_range``                ordinary blocks over the whole K range, 1 to 256
+``falling_k``              K pairs 256 then 4, 4 then 1 and 40 then 10, back to back
+``bypass_tiles``           a column remapped in several tiles
+``bypass_mid_block``       a bypass write at a random cycle of a block
+``bypass_full_queue``      a bypass write with the compute queue full, answered
+                           within the bound
+``inject``                 error injection, with and without a bypassed column,
+                           logged at the right row and column
+``short_k_slots``          nine K = 4 computes to slots 0 to 7 and slot 0 again
+``unload_backpressure``    K = 256 with ``unload_ready`` low for 2,000 cycles
+``startup_stream``         the host's start-up load stream
+``load_gaps``              random gaps in ``load_valid`` and late computes
+``buffer_release``         every combination of release bits, and reuse of a buffer
+                           left loaded
+``port_backpressure``      back-pressure on every port
+``ring_forwarding``        reads among packets for other nodes, each forwarded byte
+                           and answer checked
+``reset_alone``            each reset alone, in mid-traffic, at its minimum length,
+                           and an access in the first cycle after it ends
+``reset_together``         both resets together at their minimum lengths
+``reset_ring_transfer``    each reset at every core cycle of one ring transfer
+``spare_after_reset``      a reset with the spare disabled, then the spare enabled
+``workload``               the sustained workload, throughput and power activity
+``workload_stretched``     the workload with each hand-over stretched to 12 cycles
+=========================  ==========================================================
+
+The reset runs start from a random state. The workload runs print
+``FIGURE macs_per_cycle`` and ``FIGURE macs_peak`` (512), and pass at a ratio of at
+least 0.9375. The window runs from the first to the last MAC cycle of the
+array, idle gaps included. The testbench cannot see inside the engine, so it
+reads the window from the ``ACTIVE`` register over the ring at the end of the
+run.
+
+Beside the testbench, a simulation shifts patterns of 0s and 1s through every
+chain of both levels, and a short four-state simulation checks that no
+control output is unknown after reset. Flat timing across the hierarchy at SS
+and FF (scripts/flat_timing.tcl) reports the worst accumulate-loop and
+operand-hop slack in each of the 16 tiles, the hold at each of the 24 tile
+boundaries and at each feeder edge, the insertion and skew through the
+hierarchy, and the spread of clock arrival between adjacent tiles. Sign-off
+covers the rest at each level, and a check in CI holds the placed design to
+the floorplan and scan targets above.
