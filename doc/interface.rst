@@ -145,8 +145,9 @@ slot states:
   passed.
 * An unload starts when its slot is full.
 
-Each queue holds four commands. A command waits in a two-entry input stage
-until its queue has room, and holds back the commands behind it. The host must therefore keep this order on the command
+Each queue holds four commands. A command waits in a one-entry input stage
+until its queue has room, and holds back the commands behind it. The port
+takes at most one command every two cycles. The host must therefore keep this order on the command
 port: the loads that fill a compute's buffers come before it, and the unload of
 a slot comes after the compute that fills it and before any compute that uses
 the slot again. A compute may use a buffer that the previous compute still
@@ -288,7 +289,8 @@ byte   bits         meaning
 =====  ===========  ===========================================================
 
 A write request and a read answer have six bytes. A read request, a write
-answer and an error answer have two. A node takes every request whose node
+answer and an error answer have two. A request longer than its
+format is dropped without an answer. A node takes every request whose node
 number equals ``ring_node_id`` and forwards every other byte unchanged one
 cycle later, including answers and requests for other nodes. Forwarding is
 never delayed.
@@ -297,7 +299,7 @@ Only one request may be unanswered on the whole ring. The ring master sends a
 packet only after the answer to its previous request has come back (or, for a
 node number that no node has, the request itself), and leaves at least one
 idle cycle between packets. A node sends its answer once its input has been
-idle for a cycle. If a byte arrives while a node sends an answer, the byte is
+idle for two cycles. If a byte arrives while a node sends an answer, the byte is
 forwarded in its place and the answer is lost, so a master that breaks the rule
 above loses answers. An answer comes back within 40 ring cycles, except that of
 a held bypass write.
@@ -321,11 +323,14 @@ reset          clears                                                       mini
                whole.
 =============  ===========================================================  ===========================
 
-During a core reset the ring node answers every request with an error. After a
+A node ignores ring bytes until the third ring_clk cycle after ``ring_rst_n``
+rises. During a core reset the ring node answers every request with an error. After a
 ring reset the node starts by treating the core as in reset, and answers with
 an error until it has seen the core out of reset, which takes at most 4 ring
 cycles after both resets have ended. A ring reset alone never changes a register. A core reset while a write
-is in flight may or may not apply it, and its answer is an error. The core
+is in flight may or may not apply it. Its answer is an error, unless the core
+had already acknowledged the write, in which case the answer is a normal one
+and the reset then clears the register. The core
 accepts its first command within 8 core_clk cycles of the end of a core reset.
 
 Unknown outputs
