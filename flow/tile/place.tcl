@@ -1,0 +1,42 @@
+# Tile placement: regions, global placement, scan chains, repair, legal rows
+
+set stage_input 3_pdn
+source flow/tile/setup.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Regions
+source flow/tile/regions.tcl
+
+# Global placement
+global_placement -timing_driven -density 0.7
+
+# Scan chains
+set scan_chains 2
+set scan_band 2.16
+source flow/scan_stitch.tcl
+
+# Repair
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# Results
+write_db $build_dir/4_place.odb
+write_def $build_dir/4_place.def
+write_verilog $build_dir/4_place.v
+estimate_parasitics -placement
+set report_prefix $build_dir/4_place
+source flow/tile/report_timing.tcl
+
+# The stage fails on any gap in the constraints, such as an unclocked register
+# or an unconstrained endpoint.
+with_output_to_variable findings {check_setup -verbose}
+if {[string trim $findings] ne ""} {
+    puts $findings
+    error "the constraints leave paths untimed"
+}
