@@ -1,0 +1,108 @@
+# Flat timing of the top across its 16 tiles: accumulate loop and operand hops
+# in each instance, clock arrival between neighbors, hold at every tile edge
+#
+#   CORNER=SS TOP_NETLIST=... TILE_NETLIST=... TOP_SPEF=... TILE_SPEF=... \
+#     SDC=constraints/khaki_mma.sdc sta -no_init -exit scripts/flat_timing.tcl
+
+set check_name FLAT
+source [file dirname [info script]]/flat_read.tcl
+
+# The spread that the hop hold budget allows between adjacent tiles.
+set spread_limit 20.0
+
+# register groups inside a tile, by the RTL's names
+set groups {
+  accumulate {*acc_q* *acc_res_q*}
+  operand {*act_data_q* *act_res_q* *act_valid_q* *act_first_q* *act_last_q* *wgt_data_q* *wgt_res_q* *wgt_valid_q*}
+}
+
+proc group_pins {tile patterns pin} {
+  set pins {}
+  foreach pattern $patterns {
+    set pins [concat $pins [get_pins -quiet $tile/$pattern/$pin]]
+  }
+  return $pins
+}
+
+proc worst_slack {delay args} {
+  if {[catch {find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args} paths] || ![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# slack of each group in each instance
+set arrivals {}
+foreach tile_place $tiles {
+  lassign $tile_place row column
+  set tile u_tile_${row}_${column}
+  dict for {group patterns} $groups {
+    set pins [group_pins $tile $patterns D]
+    if {![llength $pins]} {
+      report_item $group/$tile 0 "no register matches $patterns"
+      continue
+    }
+    set slack [worst_slack max -to $pins]
+    report_item $group/$tile [expr {$slack ne "" && $slack >= 0}] \
+      [expr {$slack eq "" ? "no timed path to [llength $pins] pins" : [format "setup slack %.1f ps over %d endpoints" $slack [llength $pins]]}]
+  }
+  set clock_pins [group_pins $tile [dict get $groups operand] CLK]
+  if {[llength $clock_pins]} {
+    dict set arrivals "$row $column" [arrival $clock_pins]
+  }
+}
+
+# clock arrival between adjacent tiles, at their operand registers
+set widest 0.0
+set widest_pair ""
+dict for {place mean} $arrivals {
+  lassign $place row column
+  foreach {next_row next_column} [list $row [expr {$column + 1}] [expr {$row + 1}] $column] {
+    if {[dict exists $arrivals "$next_row $next_column"]} {
+      set spread [expr {abs($mean - [dict get $arrivals "$next_row $next_column"])}]
+      puts [format "     arrival u_tile_%d_%d %.1f ps, u_tile_%d_%d %.1f ps, spread %.1f ps" \
+        $row $column $mean $next_row $next_column [dict get $arrivals "$next_row $next_column"] $spread]
+      if {$spread >= $widest} {
+        set widest $spread
+        set widest_pair "u_tile_${row}_${column} and u_tile_${next_row}_${next_column}"
+      }
+    }
+  }
+}
+report_item arrival_spread [expr {[dict size $arrivals] == 16 && $widest <= $spread_limit}] \
+  [format "widest %.1f ps, between %s, over %d tiles (limit %.0f)" $widest $widest_pair [dict size $arrivals] $spread_limit]
+
+# hold at every tile edge and feeder edge
+foreach tile_place $tiles {
+  lassign $tile_place row column
+  set tile u_tile_${row}_${column}
+  set edges [list \
+    west [expr {$column ? "u_tile_${row}_[expr {$column - 1}]" : "the row feeder"}] {act_in_* drain_in_*} \
+    north [expr {$row ? "u_tile_[expr {$row - 1}]_${column}" : "the column feeder"}] {wgt_in_*}]
+  if {$column == 3} {
+    lappend edges east "the collector" {drain_out_*}
+  }
+  foreach {side neighbor ports} $edges {
+    set pins {}
+    foreach port $ports {
+      set pins [concat $pins [get_pins -quiet $tile/$port]]
+    }
+    if {![llength $pins]} {
+      report_item hold/$tile/$side 0 "no pin matches $ports"
+      continue
+    }
+    set slack [worst_slack min -through $pins]
+    report_item hold/$tile/$side [expr {$slack ne "" && $slack >= 0}] \
+      [expr {$slack eq "" ? "no timed path through $ports" : [format "hold slack %.1f ps at the edge with %s" $slack $neighbor]}]
+  }
+}
+
+finish FLAT

@@ -1,0 +1,84 @@
+include = "signoff/khaki_mma.limits.toml"
+design = "designs/khaki_mma.json"
+
+[vars]
+layout = "build/top"
+tile = "build/tile"
+
+[files]
+synth = "$layout/1_synth/khaki_mma.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# modes, both from one SDC that reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/khaki_mma.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/khaki_mma.sdc"]
+
+# The scan ports carry the tile chains from tile row to tile row. They are
+# held still in functional mode, but their paths stay timed with a budget.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+# macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "mma_tile"
+lef = "$tile/mma_tile.lef"
+gds = "$tile/6_final.gds"
+lib = { slow = "$tile/mma_tile_ss.lib", typical = "$tile/mma_tile_tt.lib", fast = "$tile/mma_tile_ff.lib" }
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core reset port, asserted asynchronously and released through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "ring reset port, asserted asynchronously and released through u_ring_reset"
+
+# ring to core handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_req*"]
+reason = "ring request, taken through u_config.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ring_addr*", "u_ring.ring_wdata*", "u_ring.ring_write*"]
+reason = "changed only while request and acknowledge are both low, so they are steady whenever the core takes them after the synchronized request rises"
+
+# core to ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.ring_ack*", "u_config.core_in_reset*"]
+reason = "acknowledge and core reset state, taken through u_ring.u_ack_sync and u_ring.u_core_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.ring_rdata*", "u_config.ring_error*"]
+reason = "written no later than the acknowledge rises and held while it is high, so they are steady whenever the ring node takes them after the synchronized acknowledge rises"
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps scan flops in and stitches the chains after global placement, and the RTL ties scan_out low"
