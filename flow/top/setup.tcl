@@ -1,0 +1,48 @@
+# Libraries, corners and constraints shared by the top's stages
+
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+
+# corners
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat [dict get $liberty $corner] $sram_libs] {
+    read_liberty -corner $corner $lib
+  }
+  if {[file exists [dict get $tile_lib $corner]]} {
+    read_liberty -corner $corner [dict get $tile_lib $corner]
+  } else {
+    puts "setup: no $corner view of mma_tile, so its pins are not timed"
+  }
+}
+
+proc read_physical_libraries {} {
+  global tech_lef cell_lefs sram_lefs tile_lef
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $sram_lefs [list $tile_lef]] {
+    read_lef $lef
+  }
+}
+
+# The stages run in flow mode, which is the functional mode with scan_enable
+# free, so that shift paths get repaired too. The report reads func.
+proc read_constraints {{mode flow}} {
+  global sdc_file platform_dir dont_use
+  global signal_layers clock_layers m8_resistance m9_resistance
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+
+  # M8 and M9 carry no resistance in the platform, which the grid analysis refuses.
+  set_layer_rc -layer M8 -resistance $m8_resistance
+  set_layer_rc -layer M9 -resistance $m9_resistance
+
+  set_dont_use $dont_use
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db  $build_dir/$name.odb
+  write_def $build_dir/$name.def
+}

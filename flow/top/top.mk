@@ -1,0 +1,74 @@
+# Top level khaki_mma: synthesis with the tile as a box, then one database a stage
+
+TOP_BUILD := build/top
+TOP_SDC := constraints/khaki_mma.sdc
+TOP_RTL := rtl/mma_pkg.sv $(filter-out rtl/mma_pkg.sv rtl/mma_pe.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SETUP := flow/top/settings.tcl flow/top/setup.tcl $(TOP_SDC)
+TOP_TILE_VIEWS := build/tile/mma_tile.lef $(wildcard build/tile/mma_tile_ss.lib build/tile/mma_tile_ff.lib)
+TOP_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
+
+# Each stage's script finds its inputs and writes its outputs under TOP_BUILD.
+top_layout = TOP_BUILD_DIR=$(TOP_BUILD) $(call layout,$(1),$(2))
+
+.PHONY: top top-synth top-floorplan top-pdn top-scan-swap top-place top-scan-stitch \
+	top-repair top-detail-place top-report top-image
+
+top: top-detail-place top-report top-image
+
+# Synthesis, with mma_tile a box that its Liberty times once it exists. The
+# units keep their hierarchy, so the floorplan finds their cells by name.
+TOP_UNITS := mma_sequencer mma_config mma_ring_node mma_load_unit mma_unload_unit \
+	mma_collector mma_row_feeder mma_col_feeder
+top-synth: $(TOP_BUILD)/1_synth/khaki_mma.v
+
+$(TOP_BUILD)/1_synth/khaki_mma.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_BLACKBOX=mma_tile SYNTH_MACRO_LIBS="$(TOP_SRAM_LIBS) $(filter %_ss.lib,$(TOP_TILE_VIEWS))" \
+		$(call synthesize,khaki_mma,$(@D),$(TOP_RTL),$(TOP_SDC),$(TOP_UNITS))
+
+# Layout stages
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-pdn: $(TOP_BUILD)/2_power.odb
+top-scan-swap: $(TOP_BUILD)/3_1_scan_swap.odb
+top-place: $(TOP_BUILD)/3_3_place_gp.odb
+top-scan-stitch: $(TOP_BUILD)/3_4_scan_stitch.odb
+top-repair: $(TOP_BUILD)/3_5_repair.odb
+top-detail-place: $(TOP_BUILD)/3_6_detail_place.odb
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth/khaki_mma.v $(TOP_TILE_VIEWS) \
+		flow/top/floorplan.tcl $(TOP_SETUP)
+	$(call top_layout,flow/top/floorplan.tcl,$(TOP_BUILD)/2_floorplan.log)
+
+$(TOP_BUILD)/2_power.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SETUP)
+	$(call top_layout,flow/top/pdn.tcl,$(TOP_BUILD)/2_power.log)
+
+$(TOP_BUILD)/3_1_scan_swap.odb: $(TOP_BUILD)/2_power.odb flow/top/scan_swap.tcl flow/scan_swap.tcl $(TOP_SETUP)
+	$(call top_layout,flow/top/scan_swap.tcl,$(TOP_BUILD)/3_1_scan_swap.log)
+
+$(TOP_BUILD)/3_3_place_gp.odb: $(TOP_BUILD)/3_1_scan_swap.odb flow/top/place.tcl $(TOP_SETUP)
+	$(call top_layout,flow/top/place.tcl,$(TOP_BUILD)/3_3_place_gp.log)
+
+$(TOP_BUILD)/3_4_scan_stitch.odb: $(TOP_BUILD)/3_3_place_gp.odb flow/top/scan_stitch.tcl $(TOP_SETUP)
+	$(call top_layout,flow/top/scan_stitch.tcl,$(TOP_BUILD)/3_4_scan_stitch.log)
+
+$(TOP_BUILD)/3_5_repair.odb: $(TOP_BUILD)/3_4_scan_stitch.odb flow/top/repair.tcl $(TOP_SETUP)
+	$(call top_layout,flow/top/repair.tcl,$(TOP_BUILD)/3_5_repair.log)
+
+$(TOP_BUILD)/3_6_detail_place.odb: $(TOP_BUILD)/3_5_repair.odb flow/top/detail_place.tcl $(TOP_SETUP)
+	$(call top_layout,flow/top/detail_place.tcl,$(TOP_BUILD)/3_6_detail_place.log)
+
+# Figures of the placed top
+top-report: $(TOP_BUILD)/report.log
+
+$(TOP_BUILD)/report.log: $(TOP_BUILD)/3_6_detail_place.odb flow/top/report.tcl $(TOP_SETUP)
+	$(call top_layout,flow/top/report.tcl,$@)
+
+# Layout picture
+top-image: doc/images/khaki_mma_placed.png
+
+doc/images/khaki_mma_placed.png: $(TOP_BUILD)/3_6_detail_place.odb flow/top/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(CURDIR)/$(TOP_BUILD)/3_6_detail_place.def PICTURE_FILE=$(CURDIR)/$@ \
+		PICTURE_GRID=false PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
