@@ -48,11 +48,26 @@ module khaki_mma
 );
 
   localparam int TILES = GRID_ROWS * GRID_COLS;
+  localparam int UNITS = 8;
+
+  // unit reset index
+  localparam int RST_SEQUENCER  = 0;
+  localparam int RST_LOAD       = 1;
+  localparam int RST_UNLOAD     = 2;
+  localparam int RST_COLLECTOR  = 3;
+  localparam int RST_ROW_FEEDER = 4;
+  localparam int RST_COL_FEEDER = 5;
+  localparam int RST_CONFIG     = 6;
+  localparam int RST_TOP        = 7;
 
   // resets
   logic             core_rst_sync_n;
   logic             ring_rst_sync_n;
+  logic             port_rst_sync_n;
+  logic [GRID_ROWS-1:0] tile_row_rst_n;
   logic [TILES-1:0] tile_rst_n;
+  logic [UNITS-1:0] unit_rst_stage_n;
+  logic [UNITS-1:0] unit_rst_n;
 
   // sequencer
   logic        seq_cmd_ready;
@@ -196,19 +211,55 @@ module khaki_mma
     .rst_out_n(ring_rst_sync_n)
   );
 
-  // One reset flop per tile, placed by the tile, so the reset reaches each tile as a
-  // flop-to-flop path.
+  // A third synchronizer next to the south pins gates the port handshakes, so they
+  // fall with the reset port; they rise only once the unit behind them is out of reset.
+  mma_reset_sync u_port_reset (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .rst_out_n(port_rst_sync_n)
+  );
+
+  // Reset distribution
+  // Every unit and tile gets the synchronized reset through two flops, the second one
+  // placed with its unit, so each leg is a flop-to-flop path and all leave reset together.
   always_ff @(posedge core_clk) begin
-    tile_rst_n <= {TILES{core_rst_sync_n}};
+    unit_rst_stage_n <= {UNITS{core_rst_sync_n}};
+    unit_rst_n       <= unit_rst_stage_n;
+    tile_row_rst_n   <= {GRID_ROWS{core_rst_sync_n}};
   end
+
+  for (genvar t = 0; t < TILES; t++) begin : g_tile_reset
+    always_ff @(posedge core_clk) begin
+      tile_rst_n[t] <= tile_row_rst_n[t / GRID_COLS];
+    end
+  end
+
+  // Command stage by the south pins, ahead of the long way north to the sequencer
+  logic        cmd_stage_full;
+  logic        cmd_stage_empty;
+  logic [63:0] cmd_stage_data;
+
+  mma_fifo #(
+    .WIDTH    (64),
+    .ADDR_BITS(1)
+  ) u_cmd_stage (
+    .clk      (core_clk),
+    .rst_n    (unit_rst_n[RST_TOP]),
+    .push     (cmd_valid && cmd_ready),
+    .push_data(cmd_data),
+    .pop      (seq_cmd_ready && !cmd_stage_empty),
+    .head     (cmd_stage_data),
+    .empty    (cmd_stage_empty),
+    .full     (cmd_stage_full)
+  );
 
   // Sequencer
   mma_sequencer u_sequencer (
     .core_clk      (core_clk),
-    .rst_n         (core_rst_sync_n),
-    .cmd_valid     (cmd_valid),
+    .rst_n         (unit_rst_n[RST_SEQUENCER]),
+    .cmd_valid     (!cmd_stage_empty),
     .cmd_ready     (seq_cmd_ready),
-    .cmd_data      (cmd_data),
+    .cmd_data      (cmd_stage_data),
     .rd_valid      (rd_valid),
     .rd_addr       (rd_addr),
     .rd_first      (rd_first),
@@ -241,7 +292,7 @@ module khaki_mma
   // Load unit
   mma_load_unit u_load (
     .core_clk    (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (unit_rst_n[RST_LOAD]),
     .ld_start    (ld_start),
     .ld_act_buf  (ld_act_buf),
     .ld_act_addr (ld_act_addr),
@@ -315,7 +366,7 @@ module khaki_mma
 
   // Read stream flags, one cycle behind the SRAM address
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
+    if (!unit_rst_n[RST_TOP]) begin
       feed_valid   <= 1'b0;
       feed_first   <= 1'b0;
       feed_last    <= 1'b0;
@@ -333,7 +384,7 @@ module khaki_mma
   // Feeders
   mma_row_feeder u_row_feeder (
     .core_clk   (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (unit_rst_n[RST_ROW_FEEDER]),
     .scan_enable(scan_enable),
     .in_valid   (feed_valid),
     .in_first   (feed_first),
@@ -348,7 +399,7 @@ module khaki_mma
 
   mma_col_feeder u_col_feeder (
     .core_clk   (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (unit_rst_n[RST_COL_FEEDER]),
     .scan_enable(scan_enable),
     .in_valid   (feed_valid),
     .in_data    (feed_wgt_buf ? wgt_rdata[1] : wgt_rdata[0]),
@@ -981,7 +1032,7 @@ module khaki_mma
 
   mma_collector u_collector (
     .core_clk   (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (unit_rst_n[RST_COLLECTOR]),
     .drain_data (east_drain_data),
     .drain_res  (east_drain_res),
     .drain_valid(east_drain_valid),
@@ -1039,7 +1090,7 @@ module khaki_mma
   // Unload unit
   mma_unload_unit u_unload (
     .core_clk     (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (unit_rst_n[RST_UNLOAD]),
     .ul_start     (ul_start),
     .ul_slot      (ul_slot),
     .ul_busy      (ul_busy),
@@ -1057,7 +1108,7 @@ module khaki_mma
   // Configuration registers
   mma_config u_config (
     .core_clk      (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (unit_rst_n[RST_CONFIG]),
     .ring_req      (ring_req),
     .ring_addr     (ring_addr),
     .ring_wdata    (ring_wdata),
@@ -1104,7 +1155,7 @@ module khaki_mma
 
   // Interrupt
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
+    if (!unit_rst_n[RST_TOP]) begin
       irq_flag <= 1'b0;
     end else begin
       irq_flag <= err_valid && irq_enable;
@@ -1114,10 +1165,10 @@ module khaki_mma
   // Port qualifiers
   // The synchronized reset falls as soon as its reset port does, so gating with it keeps
   // these outputs low from the start of a reset, before the first clock edge clears them.
-  assign cmd_ready      = seq_cmd_ready && core_rst_sync_n;
-  assign load_ready     = unit_load_ready && core_rst_sync_n;
-  assign unload_valid   = unit_unload_valid && core_rst_sync_n;
-  assign irq_fault      = irq_flag && core_rst_sync_n;
+  assign cmd_ready      = !cmd_stage_full && port_rst_sync_n;
+  assign load_ready     = unit_load_ready && port_rst_sync_n;
+  assign unload_valid   = unit_unload_valid && port_rst_sync_n;
+  assign irq_fault      = irq_flag && port_rst_sync_n;
   assign ring_out_valid = node_out_valid && ring_rst_sync_n;
 
   // Scan outputs
@@ -1130,13 +1181,13 @@ module khaki_mma
 `ifndef SYNTHESIS
   // Buffer access rules
   for (genvar b = 0; b < 2; b++) begin : g_operand_check
-    a_act_read_or_write : assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+    a_act_read_or_write : assert property (@(posedge core_clk) disable iff (!unit_rst_n[RST_TOP])
       !(act_read[b] && act_write[b]));
-    a_wgt_read_or_write : assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+    a_wgt_read_or_write : assert property (@(posedge core_clk) disable iff (!unit_rst_n[RST_TOP])
       !(wgt_read[b] && wgt_write[b]));
   end
   for (genvar r = 0; r < GRID_ROWS; r++) begin : g_result_check
-    a_res_write_or_read : assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+    a_res_write_or_read : assert property (@(posedge core_clk) disable iff (!unit_rst_n[RST_TOP])
       !(res_wr_en[r] && ul_rd_en[r]));
   end
 `endif

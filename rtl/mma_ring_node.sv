@@ -272,7 +272,13 @@ module mma_ring_node
       ring_out_data  <= '0;
     end else begin
       ring_out_valid <= forward || answer_send;
-      ring_out_data  <= forward ? ring_in_data : answer_byte;
+      if (forward) begin
+        ring_out_data <= ring_in_data;
+      end else if (answer_send) begin
+        ring_out_data <= answer_byte;
+      end else begin
+        ring_out_data <= '0;
+      end
     end
   end
 
