@@ -145,9 +145,9 @@ slot states:
   passed.
 * An unload starts when its slot is full.
 
-Each queue holds four commands. A command waits in a one-entry input stage
-until its queue has room, and holds back the commands behind it. The port
-takes at most one command every two cycles. The host must therefore keep this order on the command
+Each queue holds four commands. A command waits in an input stage of three
+entries until its queue has room, and holds back the commands behind it. In
+steady state the port takes one command every two cycles. The host must therefore keep this order on the command
 port: the loads that fill a compute's buffers come before it, and the unload of
 a slot comes after the compute that fills it and before any compute that uses
 the slot again. A compute may use a buffer that the previous compute still
