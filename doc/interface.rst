@@ -324,7 +324,8 @@ reset          clears                                                       mini
 =============  ===========================================================  ===========================
 
 A node ignores ring bytes until the third ring_clk cycle after ``ring_rst_n``
-rises. During a core reset the ring node answers every request with an error. After a
+rises, and drops the whole of a packet that began before then, so neither
+answer nor forwarded bytes come of it. During a core reset the ring node answers every request with an error. After a
 ring reset the node starts by treating the core as in reset, and answers with
 an error until it has seen the core out of reset, which takes at most 4 ring
 cycles after both resets have ended. A ring reset alone never changes a register. A core reset while a write

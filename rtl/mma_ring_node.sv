@@ -45,6 +45,8 @@ module mma_ring_node
   logic        byte_mine;
   logic        forward;
   logic        request_complete;
+  logic        skip_q;
+  logic        skipping;
 
   // staged request
   logic        staged_valid;
@@ -97,14 +99,20 @@ module mma_ring_node
   // Packet parser
   assign header_mine      = !ring_in_data[7] && (ring_in_data[4:2] == ring_node_id);
   assign byte_mine        = in_packet ? packet_mine : header_mine;
-  assign forward          = ring_in_valid && !byte_mine;
+  assign skipping         = !rst_n || skip_q;
+  assign forward          = ring_in_valid && !byte_mine && !skipping;
   assign request_complete = !ring_in_valid && in_packet && packet_mine && (byte_count == (packet_write ? 3'd6 : 3'd2));
 
   // in_packet follows the input through a reset too, so a byte is a header only after an
-  // idle cycle. The first byte after a reset is then taken as a header, and the tail of a
-  // packet that was cut by the reset is forwarded, never parsed as a request.
+  // idle cycle.
   always_ff @(posedge ring_clk) begin
     in_packet <= ring_in_valid;
+  end
+
+  // A packet that began while the node was in reset is dropped whole, neither
+  // taken nor forwarded, so a master that starts too early sees no stray bytes.
+  always_ff @(posedge ring_clk) begin
+    skip_q <= ring_in_valid && skipping;
   end
 
   always_ff @(posedge ring_clk) begin
@@ -113,7 +121,11 @@ module mma_ring_node
       packet_mine  <= 1'b0;
       packet_write <= 1'b0;
     end else begin
-      if (ring_in_valid && !in_packet) begin
+      if (skip_q) begin
+        byte_count   <= '0;
+        packet_mine  <= 1'b0;
+        packet_write <= 1'b0;
+      end else if (ring_in_valid && !in_packet) begin
         byte_count   <= 3'd1;
         packet_mine  <= header_mine;
         packet_write <= ring_in_data[6];

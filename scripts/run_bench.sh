@@ -1,15 +1,13 @@
 #!/bin/bash
-# Builds the top-level testbench once and runs every run, with its simulated and wall time.
-# Usage: scripts/run_bench.sh [--stub] [--period NS] [RUN ...]   (a run is "test=NAME" or "test=NAME,seed=N")
+# Builds the top-level testbench once and runs each of its runs, with the wall time of each.
+# Usage: scripts/run_bench.sh [--period NS] [RUN ...]   (a run is "test=NAME" or "test=NAME,seed=N")
 set -u
 cd "$(dirname "$0")/.."
 
 period=1.0
-dut_files=""
 runs=()
 while [ $# -gt 0 ]; do
   case "$1" in
-    --stub) dut_files="build/bench/khaki_mma_stub.sv" ;;
     --period) period="$2"; shift ;;
     *) runs+=("$1") ;;
   esac
@@ -19,9 +17,7 @@ if [ ${#runs[@]} -eq 0 ]; then
   runs=(test=basic test=falling test=remap test=midwrite test=inject test=slots test=startup
         test=ring test=reset test=backpressure test=workload test=handover)
 fi
-if [ -z "$dut_files" ]; then
-  dut_files="rtl/mma_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/mma_pkg.sv$' | tr '\n' ' ') $(ls tb/models/*.sv | tr '\n' ' ')"
-fi
+dut_files="rtl/mma_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/mma_pkg.sv$' | tr '\n' ' ') $(ls tb/models/*.sv | tr '\n' ' ')"
 
 obj=${BENCH_OBJ:-build/bench/obj}
 mkdir -p "$obj" build/bench/logs
@@ -48,7 +44,7 @@ for run in "${runs[@]}"; do
   end=$(date +%s.%N)
   seconds=$(echo "$end - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
-  last=$(grep -v '^\s*$' "$log" | tail -1)
+  last=$(grep -v -e '^\s*$' -e '^- ' "$log" | tail -1)
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$log"; then
     result=pass
   else
