@@ -8,8 +8,11 @@ module mma_pe
   import mma_pkg::*;
 (
   input  logic        clk,
+  input  logic        operand_clk,
+  input  logic        product_clk,
+  input  logic        sum_clk,
+  input  logic        drain_clk,
   input  logic        rst_n,
-  input  logic        scan_enable,
 
   input  logic [7:0]  act_in_data,
   input  logic [1:0]  act_in_res,
@@ -38,64 +41,24 @@ module mma_pe
 
   input  logic [31:0] inject_flip,
   output logic        completed,
+  output logic        operand_wake,
+  output logic        product_wake,
+  output logic        sum_wake,
+  output logic        drain_wake,
   output logic        busy
 );
 
-  // clock gates
-  logic act_clk;
-  logic wgt_clk;
-  logic prod_clk;
-  logic acc_clk;
-  logic drain_clk;
-  logic pipe_clk;
-
+  // stage clocks come from the column's gates; these say when a stage must take data
   logic act_valid_q;
   logic prod_valid_q;
   logic drain_write;
   logic drain_enable;
   logic drain_valid_q;
 
-  mma_clock_gate u_act_gate (
-    .clk        (clk),
-    .enable     (act_in_valid),
-    .test_enable(scan_enable),
-    .gated_clk  (act_clk)
-  );
-
-  mma_clock_gate u_wgt_gate (
-    .clk        (clk),
-    .enable     (wgt_in_valid),
-    .test_enable(scan_enable),
-    .gated_clk  (wgt_clk)
-  );
-
-  mma_clock_gate u_prod_gate (
-    .clk        (clk),
-    .enable     (act_valid_q),
-    .test_enable(scan_enable),
-    .gated_clk  (prod_clk)
-  );
-
-  mma_clock_gate u_acc_gate (
-    .clk        (clk),
-    .enable     (prod_valid_q),
-    .test_enable(scan_enable),
-    .gated_clk  (acc_clk)
-  );
-
-  mma_clock_gate u_drain_gate (
-    .clk        (clk),
-    .enable     (drain_enable),
-    .test_enable(scan_enable),
-    .gated_clk  (drain_clk)
-  );
-
-  mma_clock_gate u_pipe_gate (
-    .clk        (clk),
-    .enable     (drain_valid_q),
-    .test_enable(scan_enable),
-    .gated_clk  (pipe_clk)
-  );
+  assign operand_wake = act_in_valid | wgt_in_valid;
+  assign product_wake = act_valid_q;
+  assign sum_wake     = prod_valid_q;
+  assign drain_wake   = drain_enable | drain_valid_q;
 
   // operand stage
   logic signed [7:0] act_data_q;
@@ -106,12 +69,12 @@ module mma_pe
   logic [1:0]        wgt_res_q;
   logic              wgt_valid_q;
 
-  always_ff @(posedge act_clk) begin
+  always_ff @(posedge operand_clk) begin
     act_data_q <= act_in_data;
     act_res_q  <= act_in_res;
   end
 
-  always_ff @(posedge wgt_clk) begin
+  always_ff @(posedge operand_clk) begin
     wgt_data_q <= wgt_in_data;
     wgt_res_q  <= wgt_in_res;
   end
@@ -156,7 +119,7 @@ module mma_pe
     end
   end
 
-  always_ff @(posedge prod_clk) begin
+  always_ff @(posedge product_clk) begin
     prod_q     <= 16'(act_data_q) * 16'(wgt_data_q);
     prod_res_q <= prod_res_next;
   end
@@ -192,7 +155,7 @@ module mma_pe
   assign acc_res_wrap = (acc_res_sum >= 3'd3) ? 2'(acc_res_sum - 3'd3) : acc_res_sum[1:0];
   assign acc_res_next = prod_first_q ? prod_res_q : acc_res_wrap;
 
-  always_ff @(posedge acc_clk) begin
+  always_ff @(posedge sum_clk) begin
     acc_q     <= acc_next;
     acc_res_q <= acc_res_next;
   end
@@ -225,7 +188,7 @@ module mma_pe
     drain_res_q  <= drain_next_res;
   end
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge drain_clk) begin
     pipe_data_q <= drain_data_q;
     pipe_res_q  <= drain_res_q;
   end

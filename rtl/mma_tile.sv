@@ -135,13 +135,52 @@ module mma_tile
 
   // array
   for (genvar p = 0; p < PHYS_COLS; p++) begin : g_col
-    logic column_clk;
+    logic            column_clk;
+    logic            operand_clk;
+    logic            product_clk;
+    logic            sum_clk;
+    logic            drain_clk;
+    logic [ROWS-1:0] operand_wake;
+    logic [ROWS-1:0] product_wake;
+    logic [ROWS-1:0] sum_wake;
+    logic [ROWS-1:0] drain_wake;
 
     if (p == SPARE) begin : g_spare_clock
       assign column_clk = spare_clk;
     end else begin : g_core_clock
       assign column_clk = core_clk;
     end
+
+    // Stage gates, one per stage for the whole column. The rows of a column run at most
+    // three cycles apart, so a stage takes data only around its own rows' blocks; a row
+    // whose data is not valid in such a cycle takes values that its valid flag disowns.
+    mma_clock_gate u_operand_gate (
+      .clk        (column_clk),
+      .enable     (|operand_wake),
+      .test_enable(scan_enable),
+      .gated_clk  (operand_clk)
+    );
+
+    mma_clock_gate u_product_gate (
+      .clk        (column_clk),
+      .enable     (|product_wake),
+      .test_enable(scan_enable),
+      .gated_clk  (product_clk)
+    );
+
+    mma_clock_gate u_sum_gate (
+      .clk        (column_clk),
+      .enable     (|sum_wake),
+      .test_enable(scan_enable),
+      .gated_clk  (sum_clk)
+    );
+
+    mma_clock_gate u_drain_gate (
+      .clk        (column_clk),
+      .enable     (|drain_wake),
+      .test_enable(scan_enable),
+      .gated_clk  (drain_clk)
+    );
 
     for (genvar i = 0; i < ROWS; i++) begin : g_row
       localparam int N = i * PHYS_COLS + p;
@@ -186,8 +225,11 @@ module mma_tile
 
       mma_pe u_pe (
         .clk            (column_clk),
+        .operand_clk    (operand_clk),
+        .product_clk    (product_clk),
+        .sum_clk        (sum_clk),
+        .drain_clk      (drain_clk),
         .rst_n          (core_rst_n),
-        .scan_enable    (scan_enable),
         .act_in_data    (west_act[7:0]),
         .act_in_res     (west_act[9:8]),
         .act_in_valid   (west_act[10]),
@@ -212,6 +254,10 @@ module mma_tile
         .drain_out_valid(east_drain[34]),
         .inject_flip    (pe_inject[N] ? inject_mask : 32'd0),
         .completed      (pe_completed[N]),
+        .operand_wake   (operand_wake[i]),
+        .product_wake   (product_wake[i]),
+        .sum_wake       (sum_wake[i]),
+        .drain_wake     (drain_wake[i]),
         .busy           (pe_busy[N])
       );
 

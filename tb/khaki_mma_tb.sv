@@ -430,7 +430,7 @@ module khaki_mma_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
-  task automatic wait_host_idle(int limit = 50000);
+  task automatic wait_host_idle(int limit = 20000);
     int waited;
     waited = 0;
     while (cmd_queue.size() > 0 || beat_queue.size() > 0 || unload_expect.size() > 0 || cmd_valid || load_valid) begin
@@ -811,6 +811,10 @@ module khaki_mma_tb;
     wait_host_idle();
   endtask
 
+  task automatic wait_loads_done();
+    while (beat_queue.size() > 0) @(posedge core_clk);
+  endtask
+
   // Eight computes on buffers that stay loaded, so the compute queue never runs empty
   task automatic run_midwrite();
     int k;
@@ -824,10 +828,10 @@ module khaki_mma_tb;
     issue_load(0, 1, 0, (k + 1) / 2, 0, 0, 1, 0, k, 0);
     for (int n = 0; n < 8; n++) issue_compute(0, 0, k, n, 0, 0, 0, 0);
     for (int n = 0; n < 8; n++) issue_unload(n);
-    while (cmd_accept_cycle.size() < 2) @(posedge core_clk);
+    wait_loads_done();
     offset = urange(30, 350);
     wait_cycles(offset);
-    note($sformatf("bypass write %0d cycles after the first compute was taken", offset));
+    note($sformatf("bypass write %0d cycles after the last load beat", offset));
     start_cycle = core_cycle;
     ring_transfer(1, REG_BYPASS_LO, record_word(2, 3), 2000, got, error, rdata);
     void'(model.write(REG_BYPASS_LO, record_word(2, 3)));
@@ -905,10 +909,6 @@ module khaki_mma_tb;
     wait_cycles(2000);
     unload_hold = 0;
     wait_host_idle();
-  endtask
-
-  task automatic wait_loads_done();
-    while (beat_queue.size() > 0) @(posedge core_clk);
   endtask
 
   task automatic run_startup();
