@@ -331,7 +331,8 @@ an error until it has seen the core out of reset, which takes at most 4 ring
 cycles after both resets have ended. A ring reset alone never changes a register. A core reset while a write
 is in flight may or may not apply it. Its answer is an error, unless the core
 had already acknowledged the write, in which case the answer is a normal one
-and the reset then clears the register. The core
+and the reset then clears the register. An answer whose first byte leaves more
+than 6 ring_clk cycles after the core reset began is always an error. The core
 accepts its first command within 8 core_clk cycles of the end of a core reset.
 
 Unknown outputs

@@ -238,6 +238,17 @@ module khaki_mma
   logic        cmd_stage_full;
   logic        cmd_stage_empty;
   logic [63:0] cmd_stage_data;
+  logic        cmd_stage_live;
+
+  // The port reset can end a cycle or two before the unit resets do, so the stage
+  // takes commands only once it is out of reset itself.
+  always_ff @(posedge core_clk) begin
+    if (!unit_rst_n[RST_TOP]) begin
+      cmd_stage_live <= 1'b0;
+    end else begin
+      cmd_stage_live <= 1'b1;
+    end
+  end
 
   mma_fifo #(
     .WIDTH    (64),
@@ -1165,7 +1176,7 @@ module khaki_mma
   // Port qualifiers
   // The synchronized reset falls as soon as its reset port does, so gating with it keeps
   // these outputs low from the start of a reset, before the first clock edge clears them.
-  assign cmd_ready      = !cmd_stage_full && port_rst_sync_n;
+  assign cmd_ready      = cmd_stage_live && !cmd_stage_full && port_rst_sync_n;
   assign load_ready     = unit_load_ready && port_rst_sync_n;
   assign unload_valid   = unit_unload_valid && port_rst_sync_n;
   assign irq_fault      = irq_flag && port_rst_sync_n;

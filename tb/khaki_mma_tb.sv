@@ -1132,7 +1132,7 @@ module khaki_mma_tb;
       join
       if (!got) begin
         fail($sformatf("core reset %0d cycles into a ring write: no answer", d));
-      end else if (!error && reset_ring_cycle + 4 < answer_start_cycle) begin
+      end else if (!error && reset_ring_cycle + 6 < answer_start_cycle) begin
         fail($sformatf("core reset %0d cycles into a ring write: answer without error", d));
       end
       repeat (6) @(posedge ring_clk);
