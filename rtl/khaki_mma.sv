@@ -1192,13 +1192,13 @@ module khaki_mma
 `ifndef SYNTHESIS
   // Buffer access rules
   for (genvar b = 0; b < 2; b++) begin : g_operand_check
-    a_act_read_or_write : assert property (@(posedge core_clk) disable iff (!unit_rst_n[RST_TOP])
+    a_act_read_or_write : assert property (@(posedge core_clk) disable iff (unit_rst_n[RST_TOP] !== 1'b1)
       !(act_read[b] && act_write[b]));
-    a_wgt_read_or_write : assert property (@(posedge core_clk) disable iff (!unit_rst_n[RST_TOP])
+    a_wgt_read_or_write : assert property (@(posedge core_clk) disable iff (unit_rst_n[RST_TOP] !== 1'b1)
       !(wgt_read[b] && wgt_write[b]));
   end
   for (genvar r = 0; r < GRID_ROWS; r++) begin : g_result_check
-    a_res_write_or_read : assert property (@(posedge core_clk) disable iff (!unit_rst_n[RST_TOP])
+    a_res_write_or_read : assert property (@(posedge core_clk) disable iff (unit_rst_n[RST_TOP] !== 1'b1)
       !(res_wr_en[r] && ul_rd_en[r]));
   end
 `endif

@@ -216,11 +216,11 @@ module mma_collector
 
 `ifndef SYNTHESIS
   for (genvar tile_row = 0; tile_row < GRID_ROWS; tile_row++) begin : g_rules
-    a_slot_known : assert property (@(posedge core_clk) disable iff (!rst_n)
+    a_slot_known : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
       arriving[tile_row] |-> queue_count[tile_row] != '0);
-    a_queue_room : assert property (@(posedge core_clk) disable iff (!rst_n)
+    a_queue_room : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
       blk_start |-> queue_count[tile_row] < (QUEUE_BITS + 1)'(SLOTS));
-    a_rows_aligned : assert property (@(posedge core_clk) disable iff (!rst_n)
+    a_rows_aligned : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
       aligned_valid[ROWS*tile_row+:ROWS] == '0 || aligned_valid[ROWS*tile_row+:ROWS] == '1);
   end
 `endif

@@ -252,9 +252,9 @@ module mma_config
   assign inject_bit = inject_value[4:0];
 
 `ifndef SYNTHESIS
-  a_map_only_when_empty : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_map_only_when_empty : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     !$stable(bypass_map) |-> $past(array_empty && bypass_pending));
-  a_strobe_one_cycle : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_strobe_one_cycle : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     inject_strobe != '0 |=> inject_strobe == '0);
 `endif
 

@@ -57,8 +57,8 @@ module mma_fifo #(
   end
 
 `ifndef SYNTHESIS
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) push |-> !full || pop);
-  a_no_underflow : assert property (@(posedge clk) disable iff (!rst_n) pop |-> !empty);
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !full || pop);
+  a_no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !empty);
 `endif
 
 endmodule

@@ -263,13 +263,13 @@ module mma_load_unit
   end
 
 `ifndef SYNTHESIS
-  a_beat_in_transfer : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_beat_in_transfer : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     take |-> (act_left != '0) || (wgt_left != '0));
-  a_start_after_beats : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_start_after_beats : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     ld_start |-> (act_left == '0) && (wgt_left == '0));
-  a_beat_counts : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_beat_counts : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     ld_start |-> (ld_act_beats <= 8'd128) && (ld_wgt_beats <= 9'd256));
-  a_skid_room : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_skid_room : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     skid_push |-> skid_count < 2'(SKID));
 `endif
 

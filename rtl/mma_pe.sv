@@ -210,16 +210,16 @@ module mma_pe
   assign busy = act_valid_q | wgt_valid_q | prod_valid_q | acc_done_q | drain_valid_q | pipe_valid_q;
 
   // rules
-  operands_meet: assert property (@(posedge clk) disable iff (!rst_n)
+  operands_meet: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     act_valid_q == wgt_valid_q);
 
-  operand_residue: assert property (@(posedge clk) disable iff (!rst_n)
+  operand_residue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !act_valid_q || ((act_res_q != 2'd3) && (wgt_res_q != 2'd3)));
 
-  sum_residue: assert property (@(posedge clk) disable iff (!rst_n)
+  sum_residue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !acc_done_q || (acc_res_q != 2'd3));
 
-  slot_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  slot_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(drain_write && drain_in_valid));
 
 endmodule

@@ -295,9 +295,9 @@ module mma_ring_node
   end
 
 `ifndef SYNTHESIS
-  a_crossing_stable : assert property (@(posedge ring_clk) disable iff (!rst_n)
+  a_crossing_stable : assert property (@(posedge ring_clk) disable iff (rst_n !== 1'b1)
     (launch && !core_reset_sync) |-> !ring_req && !ack_sync);
-  a_one_source : assert property (@(posedge ring_clk) disable iff (!rst_n)
+  a_one_source : assert property (@(posedge ring_clk) disable iff (rst_n !== 1'b1)
     !(forward && answer_send));
 `endif
 

@@ -136,7 +136,7 @@ module mma_row_feeder
   end
 
 `ifndef SYNTHESIS
-  a_flags_on_valid : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_flags_on_valid : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     (in_first || in_last) |-> in_valid);
 `endif
 

@@ -563,17 +563,17 @@ module mma_sequencer
 
 `ifndef SYNTHESIS
   // Rules checked in simulation
-  a_load_on_free_buffer : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_load_on_free_buffer : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     load_go && load_act_used |-> (act_mid[load_head.act_buf] == BUF_FREE || act_mid[load_head.act_buf] == BUF_LOADING));
-  a_load_on_free_weight : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_load_on_free_weight : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     load_go && load_wgt_used |-> (wgt_mid[load_head.wgt_buf] == BUF_FREE || wgt_mid[load_head.wgt_buf] == BUF_LOADING));
-  a_read_in_use : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_read_in_use : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     rd_valid |-> act_state[rd_act_buf] == BUF_IN_USE && wgt_state[rd_wgt_buf] == BUF_IN_USE);
-  a_done_in_flight : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_done_in_flight : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     blk_done |-> !inflight_empty);
-  a_inflight_room : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_inflight_room : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     compute_go |-> !inflight_full);
-  a_window_grows : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_window_grows : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     compute_go |-> active_left <= 9'(compute_head.k_minus_1) + WINDOW_EXTRA + 9'd1);
 `endif
 

@@ -312,7 +312,7 @@ module mma_tile
   assign map_change = (bypass_en != bypass_en_q) || (bypass_en && (bypass_col != bypass_col_q));
   assign tile_idle  = ~|pe_busy && ~|act_in_valid && ~|wgt_in_valid && ~|drain_in_valid;
 
-  map_static: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  map_static: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     !map_change || tile_idle);
 
 endmodule

@@ -160,11 +160,11 @@ module mma_unload_unit
   end
 
 `ifndef SYNTHESIS
-  a_start_idle : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_start_idle : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     ul_start |-> !ul_busy);
-  a_read_not_written : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_read_not_written : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     (rd_en & wr_busy) == '0);
-  a_queue_room : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_queue_room : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     skid_push |-> skid_count < 2'd2);
 `endif
 
