@@ -64,9 +64,7 @@ module khaki_mma
   logic             core_rst_sync_n;
   logic             ring_rst_sync_n;
   logic             port_rst_sync_n;
-  logic [GRID_ROWS-1:0] tile_row_rst_n;
   logic [TILES-1:0] tile_rst_n;
-  logic [UNITS-1:0] unit_rst_stage_n;
   logic [UNITS-1:0] unit_rst_n;
 
   // sequencer
@@ -220,18 +218,23 @@ module khaki_mma
   );
 
   // Reset distribution
-  // Every unit and tile gets the synchronized reset through two flops, the second one
-  // placed with its unit, so each leg is a flop-to-flop path and all leave reset together.
-  always_ff @(posedge core_clk) begin
-    unit_rst_stage_n <= {UNITS{core_rst_sync_n}};
-    unit_rst_n       <= unit_rst_stage_n;
-    tile_row_rst_n   <= {GRID_ROWS{core_rst_sync_n}};
+  // Every unit and tile takes the synchronized reset through a two-flop stage of its
+  // own, placed with it. Each stage clears at once, so nothing runs from a random
+  // start before the reset arrives, and all of them release in the same cycle.
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit_reset
+    mma_reset_sync u_unit_reset (
+      .clk      (core_clk),
+      .rst_in_n (core_rst_sync_n),
+      .rst_out_n(unit_rst_n[u])
+    );
   end
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile_reset
-    always_ff @(posedge core_clk) begin
-      tile_rst_n[t] <= tile_row_rst_n[t / GRID_COLS];
-    end
+    mma_reset_sync u_tile_reset (
+      .clk      (core_clk),
+      .rst_in_n (core_rst_sync_n),
+      .rst_out_n(tile_rst_n[t])
+    );
   end
 
   // Command stage by the south pins, ahead of the long way north to the sequencer

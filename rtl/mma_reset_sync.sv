@@ -7,7 +7,7 @@ module mma_reset_sync (
 
   logic meta;
 
-  // These two are the only flops with an asynchronous reset, so they stay off the scan chains.
+  // Only reset synchronizers have an asynchronous reset, so they stay off the scan chains.
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       meta      <= 1'b0;
