@@ -10,7 +10,7 @@ synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYN
 	SIGNOFF_MODE=flow gatesyn tools/synth.tcl > $(2)/synth.log 2>&1
 
 # $(call layout,SCRIPT,LOG)
-layout = laypnr -threads 8 -no_splash -exit -log $(2) $(1) > /dev/null
+layout = LAYOUT_TOOL_OPTIONS=tools/layout_options.tcl laypnr -threads 8 -no_splash -exit -log $(2) $(1) > /dev/null
 
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
