@@ -6,16 +6,38 @@ include tools/tools.mk
 TILE_BUILD := build/tile
 TILE_RTL := rtl/mma_pkg.sv rtl/mma_clock_gate.sv rtl/mma_pe.sv rtl/mma_tile.sv
 TILE_SDC := constraints/mma_tile.sdc
-TILE_SETUP := flow/tile/settings.tcl flow/tile/setup.tcl $(TILE_SDC)
+TILE_SETUP := flow/tile/settings.tcl flow/tile/setup.tcl $(TILE_SDC) tools/layout_options.tcl
+TILE_VIEWS := $(TILE_BUILD)/views
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+ASAP7_GDS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-image tile-early tile-equivalence
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-global-route tile-route \
+	tile-eco tile-final tile-gds tile-views tile-image tile-early tile-equivalence FORCE
 
-tile: tile-place tile-image
+tile: tile-gds tile-views tile-image
+
+# Stamps
+# A stage is redone when the content of its inputs changes, not their dates.
+# Its stamp holds the hashes of its inputs and is rewritten only when one of
+# them differs, so a file that is only touched, or a stage that writes the
+# same database again, leaves everything after it as it is.
+STAMPS := $(TILE_BUILD)/stamps
+
+$(STAMPS)/%: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
 
 # Tile synthesis
 tile-synth: $(TILE_BUILD)/1_synth/mma_tile.v
 
-$(TILE_BUILD)/1_synth/mma_tile.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+$(STAMPS)/1_synth: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+
+$(TILE_BUILD)/1_synth/mma_tile.v: $(STAMPS)/1_synth
 	mkdir -p $(@D)
 	$(call synthesize,mma_tile,$(@D),$(TILE_RTL),$(TILE_SDC),mma_pe)
 
@@ -24,32 +46,88 @@ tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 tile-pdn: $(TILE_BUILD)/3_pdn.odb
 tile-place: $(TILE_BUILD)/4_place.odb
 tile-cts: $(TILE_BUILD)/5_cts.odb
+tile-global-route: $(TILE_BUILD)/5_1_grt.odb
+tile-route: $(TILE_BUILD)/5_2_route.odb
+tile-eco: $(TILE_BUILD)/5_3_eco.odb
+tile-final: $(TILE_BUILD)/6_final.odb
 
-$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/1_synth/mma_tile.v flow/tile/floorplan.tcl \
-		flow/tile/report_floorplan.tcl flow/scan_swap.tcl $(TILE_SETUP)
+$(STAMPS)/2_floorplan: $(TILE_BUILD)/1_synth/mma_tile.v flow/tile/floorplan.tcl \
+	flow/tile/report_floorplan.tcl flow/scan_swap.tcl $(TILE_SETUP)
+$(STAMPS)/3_pdn: $(TILE_BUILD)/2_floorplan.odb flow/tile/pdn.tcl $(TILE_SETUP)
+$(STAMPS)/4_place: $(TILE_BUILD)/3_pdn.odb flow/tile/place.tcl flow/tile/regions.tcl \
+	flow/tile/scan_stitch.tcl flow/tile/report_timing.tcl $(TILE_SETUP)
+$(STAMPS)/5_cts: $(TILE_BUILD)/4_place.odb flow/tile/cts.tcl flow/tile/report_timing.tcl $(TILE_SETUP)
+$(STAMPS)/5_1_grt: $(TILE_BUILD)/5_cts.odb flow/tile/global_route.tcl flow/tile/report_timing.tcl $(TILE_SETUP)
+$(STAMPS)/5_2_route: $(TILE_BUILD)/5_1_grt.odb flow/tile/detailed_route.tcl $(TILE_SETUP)
+$(STAMPS)/5_3_eco: $(TILE_BUILD)/5_2_route.odb flow/tile/eco.tcl $(TILE_SETUP)
+$(STAMPS)/6_final: $(TILE_BUILD)/5_3_eco.odb flow/tile/final.tcl flow/tile/report_timing.tcl $(TILE_SETUP)
+
+$(TILE_BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
 	$(call layout,flow/tile/floorplan.tcl,$(TILE_BUILD)/2_floorplan.log)
 
-$(TILE_BUILD)/3_pdn.odb: $(TILE_BUILD)/2_floorplan.odb flow/tile/pdn.tcl $(TILE_SETUP)
+$(TILE_BUILD)/3_pdn.odb: $(STAMPS)/3_pdn
 	$(call layout,flow/tile/pdn.tcl,$(TILE_BUILD)/3_pdn.log)
 
-$(TILE_BUILD)/4_place.odb: $(TILE_BUILD)/3_pdn.odb flow/tile/place.tcl flow/tile/regions.tcl \
-		flow/tile/report_timing.tcl flow/scan_stitch.tcl $(TILE_SETUP)
+$(TILE_BUILD)/4_place.odb: $(STAMPS)/4_place
 	$(call layout,flow/tile/place.tcl,$(TILE_BUILD)/4_place.log)
 
-$(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/4_place.odb flow/tile/cts.tcl flow/tile/report_timing.tcl $(TILE_SETUP)
+$(TILE_BUILD)/5_cts.odb: $(STAMPS)/5_cts
 	$(call layout,flow/tile/cts.tcl,$(TILE_BUILD)/5_cts.log)
 
-# Layout picture
-tile-image: doc/images/mma_tile_placed.png
+$(TILE_BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt
+	$(call layout,flow/tile/global_route.tcl,$(TILE_BUILD)/5_1_grt.log)
 
-doc/images/mma_tile_placed.png: $(TILE_BUILD)/4_place.odb flow/tile/image.tcl
+$(TILE_BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
+	$(call layout,flow/tile/detailed_route.tcl,$(TILE_BUILD)/5_2_route.log)
+
+$(TILE_BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
+	$(call layout,flow/tile/eco.tcl,$(TILE_BUILD)/5_3_eco.log)
+
+# The final stage also writes 6_final.def, 6_final.v and 6_final.spef.
+$(TILE_BUILD)/6_final.odb: $(STAMPS)/6_final
+	$(call layout,flow/tile/final.tcl,$(TILE_BUILD)/6_final.log)
+
+# GDS, the routed DEF with the kit's cell layouts
+tile-gds: $(TILE_BUILD)/6_final.gds
+
+$(STAMPS)/gds: $(TILE_BUILD)/6_final.odb flow/tile/gds.py
+
+$(TILE_BUILD)/6_final.gds: $(STAMPS)/gds
+	klayout -zz -r flow/tile/gds.py -rd routed=$(TILE_BUILD)/6_final.def -rd out=$@ \
+		-rd tech=$(ASAP7)/KLayout/asap7.lyt -rd lefs="$(ASAP7_LEFS)" -rd cells="$(ASAP7_GDS)" \
+		> $(TILE_BUILD)/gds.log 2>&1
+
+# Views for the top: abstract, and Liberty and SPEF a corner, each corner in a
+# session of its own
+TILE_CORNERS := ss tt ff
+tile-views: $(TILE_VIEWS)/mma_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/mma_tile_$(corner).lib)
+
+$(STAMPS)/abstract: $(TILE_BUILD)/6_final.odb flow/tile/abstract.tcl flow/tile/settings.tcl
+$(STAMPS)/view: $(TILE_BUILD)/6_final.odb flow/tile/views.tcl flow/tile/settings.tcl $(TILE_SDC)
+
+$(TILE_VIEWS)/mma_tile.lef: $(STAMPS)/abstract
+	$(call layout,flow/tile/abstract.tcl,$(TILE_BUILD)/abstract.log)
+
+$(TILE_VIEWS)/mma_tile_%.lib: $(STAMPS)/view
+	VIEW_CORNER=$* $(call layout,flow/tile/views.tcl,$(TILE_BUILD)/views_$*.log)
+
+# Layout pictures
+tile-image: doc/images/mma_tile_placed.png doc/images/mma_tile_routed.png
+
+$(STAMPS)/image_placed: $(TILE_BUILD)/4_place.odb flow/tile/image.tcl
+$(STAMPS)/image_routed: $(TILE_BUILD)/6_final.odb flow/tile/image.tcl
+
+doc/images/mma_tile_%.png: $(STAMPS)/image_%
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/tile/image.tcl > $(TILE_BUILD)/image.log 2>&1
+	IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/tile/image.tcl \
+		> $(TILE_BUILD)/image_$*.log 2>&1
 
 # Equivalence of the placed tile with its RTL
 tile-equivalence: $(TILE_BUILD)/equivalence/eq.log
 
-$(TILE_BUILD)/equivalence/eq.log: $(TILE_BUILD)/4_place.odb $(TILE_RTL) flow/tile/equivalence_netlist.tcl
+$(STAMPS)/equivalence: $(TILE_BUILD)/4_place.odb $(TILE_RTL) flow/tile/equivalence_netlist.tcl
+
+$(TILE_BUILD)/equivalence/eq.log: $(STAMPS)/equivalence
 	rm -rf $(TILE_BUILD)/equivalence
 	mkdir -p $(TILE_BUILD)/equivalence/in
 	$(call layout,flow/tile/equivalence_netlist.tcl,$(TILE_BUILD)/equivalence/netlist.log)

@@ -12,9 +12,12 @@ source flow/tile/regions.tcl
 global_placement -timing_driven -density 0.7
 
 # Scan chains
-set scan_chains 2
-set scan_band 2.16
-source flow/scan_stitch.tcl
+source flow/tile/scan_stitch.tcl
+
+# Port buffers
+# Every switching port meets one buffer first, so that the top drives a known
+# load and the tile's outputs leave through a known driver.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # Repair
 estimate_parasitics -placement

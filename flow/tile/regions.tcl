@@ -1,10 +1,11 @@
 # Placement regions, one a processing element
 #
-# Each PE (row, column) gets a fenced region in a 4 x 9 grid over the core, row
-# 0 at the north and the spare column at the east, so that its accumulate loop
-# is placed within about 11 x 16 um. The channels between the regions hold the
-# column muxes, the tile's registers and the buffers of the clock tree and of
-# repair, which join no region.
+# Each PE (row, column) gets a region in a 4 x 9 grid over the core, row 0 at
+# the north and the spare column at the east, so that its accumulate loop is
+# placed within about 11 x 16 um. The regions are inclusive: a PE's cells stay
+# inside its own, but other cells may enter. With exclusive regions the clock
+# tree and hold repair found room only in the 1 um channels, and the tree came
+# out with a slew of 59 ps and 43 ps of skew, against 39 and 23 ps here.
 
 set core [$block getCoreArea]
 set site_dbu [ord::microns_to_dbu $site_width]
@@ -33,7 +34,7 @@ for {set row 0} {$row < $grid_rows} {incr row} {
         set y0 [on_grid [expr {[$core yMax] - ($row + 1) * $pitch_y + $channel_dbu}] [$core yMin] $row_dbu]
         set name pe_${row}_${column}
         set region [odb::dbRegion_create $block $name]
-        $region setRegionType EXCLUSIVE
+        $region setRegionType INCLUSIVE
         odb::dbBox_create $region $x0 $y0 $x1 $y1
         set group [odb::dbGroup_create $region $name]
         foreach inst [dict get $members "$row $column"] {

@@ -35,10 +35,10 @@ set cells 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match TAPCELL* $master]} continue
+    if {[string match TAPCELL* $master] || [string match FILLER* $master]} continue
     incr cells
     if {[string match *_ASAP7_75t_SL $master]} {
         incr slvt
     }
 }
-puts [format "cells: %d without taps, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+puts [format "cells: %d without taps and fillers, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]

@@ -40,7 +40,23 @@ set clock_layers M4-M6
 
 # power grid
 set rail_width 0.018
-set strap_pitch 5.4
+set strap_pitch 2.7
 
 # taps
 set tap_distance 25
+
+# repair margins, in ps
+# Hold keeps 5 ps over sign-off at FF, which flat timing of the top takes.
+# Setup keeps some slack after the tree for the routed wires. The ECO on the
+# extracted wires asks 3 ps more hold, since sign-off's own extraction read
+# the shortest paths that much worse than ours.
+set hold_margin 5
+set eco_hold_margin 8
+set setup_margin 10
+
+# routing
+# Each layer keeps a quarter of its tracks back from global routing, as the
+# platform does, so that detailed routing has room at the pins.
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $platform_dir/rcx_patterns.rules

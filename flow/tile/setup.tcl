@@ -3,6 +3,18 @@
 source flow/tile/settings.tcl
 set_thread_count 8
 
+# Options that only the layout tool's own commands take, kept with the tools
+set tool_options {}
+if {[info exists ::env(LAYOUT_TOOL_OPTIONS)]} {
+    source $::env(LAYOUT_TOOL_OPTIONS)
+}
+proc tool_options {command} {
+    if {[dict exists $::tool_options $command]} {
+        return [dict get $::tool_options $command]
+    }
+    return {}
+}
+
 # Liberty at both corners
 # SS times setup and FF times hold. The RVT buffers are read for the SDC's port
 # driver alone and are never used.

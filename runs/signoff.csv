@@ -1,0 +1,15 @@
+name,figure,value
+mma_tile,bench_macs_peak,512
+mma_tile,bench_macs_per_cycle,495.5
+mma_tile,cell_area_um2,4321.6
+mma_tile,core_area_um2,7231.68
+mma_tile,die_area_um2,7614.26
+mma_tile,excepted_endpoints,0
+mma_tile,exceptions,2
+mma_tile,hold_slack_ns,0.00732
+mma_tile,period_ns,1
+mma_tile,power_mw,9.35101
+mma_tile,setup_slack_ns,0.012411
+mma_tile,synth_cells,25934
+mma_tile,timed_endpoints,22298
+mma_tile,wire_length_um,142338
