@@ -139,3 +139,41 @@ $(TILE_BUILD)/equivalence/eq.log: $(STAMPS)/equivalence
 # Early sign-off of the placed tile
 tile-early: $(TILE_BUILD)/4_place.odb
 	signoff run signoff/mma_tile.toml --early $(TILE_BUILD)/4_place.def
+
+# Sign-off of both levels, tile first, then the project's own checks
+TOP_FINAL := build/top/6_final
+TILE_FINAL := $(TILE_BUILD)/6_final
+
+.PHONY: signoff signoff-tile signoff-top checks handoff
+
+signoff: signoff-tile signoff-top checks
+
+signoff-tile: tile
+	signoff run signoff/mma_tile.toml -j 8 --out build/signoff/mma_tile
+
+signoff-top: signoff-tile top-final
+	signoff run signoff/khaki_mma.toml -j 8 --out build/signoff/khaki_mma
+
+checks: tile top-final
+	scripts/expect_failures
+	scripts/reset_unknowns
+	scripts/scan_shift_sim mma_tile $(TILE_FINAL).v
+	scripts/scan_shift_sim khaki_mma $(TOP_FINAL).v $(TILE_FINAL).v
+	tclsh scripts/vt_share.tcl mma_tile $(TILE_FINAL).v khaki_mma $(TOP_FINAL).v
+	for corner in SS FF; do \
+		CORNER=$$corner TOP_NETLIST=$(TOP_FINAL).v TILE_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
+		TILE_SPEF=$(TILE_FINAL).spef SDC=constraints/khaki_mma.sdc sta -no_init -exit scripts/flat_timing.tcl || exit 1; \
+	done
+	CORNER=SS TOP_NETLIST=$(TOP_FINAL).v TILE_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
+		TILE_SPEF=$(TILE_FINAL).spef SDC=constraints/khaki_mma.sdc sta -no_init -exit scripts/insertion_delay.tcl
+
+# Hand-off views for chip integration: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
+HANDOFF := build/handoff
+
+handoff: tile top-final
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/mma_tile $(HANDOFF)/khaki_mma
+	cp $(TILE_FINAL).gds $(TILE_FINAL).v $(TILE_FINAL).spef $(TILE_VIEWS)/mma_tile.lef \
+		$(TILE_VIEWS)/mma_tile_*.lib constraints/mma_tile.sdc $(HANDOFF)/mma_tile/
+	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef build/top/views/khaki_mma.lef \
+		build/top/views/khaki_mma_*.lib constraints/khaki_mma.sdc $(HANDOFF)/khaki_mma/
