@@ -58,6 +58,16 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_enable]
 }
+# In flow mode scan_enable is free, and it only changes while core_clk runs at
+# the shift period of 10 ns, so its paths get ten core cycles for setup and keep
+# the hold check at the launching edge. The layout alone reads this mode. The
+# sign-off's shift mode times the same paths in one 10 ns cycle with nothing
+# relaxed, which is the check that stands for this multicycle, and in func mode
+# scan_enable is held low.
+if {$mode eq "flow"} {
+    set_multicycle_path 10 -setup -from [get_ports scan_enable]
+    set_multicycle_path 9 -hold -from [get_ports scan_enable]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

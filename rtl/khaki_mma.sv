@@ -237,6 +237,35 @@ module khaki_mma
     );
   end
 
+  // Configuration copies, one a tile row, placed beside it
+  // Injection and bypass fields reach all sixteen tiles from the north strip, and no
+  // buffer can stand inside the grid, so each tile row takes them from a register of
+  // its own. Injection arrives one cycle later; a bypass change still lands long
+  // before the next block's first operands, since no compute starts while it waits.
+  logic [GRID_ROWS-1:0][4*GRID_COLS-1:0] row_bypass_q;
+  logic [GRID_ROWS-1:0][GRID_COLS-1:0]   row_strobe_q;
+  logic [GRID_ROWS-1:0][ROW_BITS-1:0]    row_inject_row_q;
+  logic [GRID_ROWS-1:0][2:0]             row_inject_col_q;
+  logic [GRID_ROWS-1:0][4:0]             row_inject_bit_q;
+
+  for (genvar r = 0; r < GRID_ROWS; r++) begin : g_row_config
+    always_ff @(posedge core_clk) begin
+      if (!unit_rst_n[RST_CONFIG]) begin
+        row_bypass_q[r] <= '0;
+        row_strobe_q[r] <= '0;
+      end else begin
+        row_bypass_q[r] <= bypass_map[4*GRID_COLS*r +: 4*GRID_COLS];
+        row_strobe_q[r] <= inject_strobe[GRID_COLS*r +: GRID_COLS];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      row_inject_row_q[r] <= inject_row;
+      row_inject_col_q[r] <= inject_col;
+      row_inject_bit_q[r] <= inject_bit;
+    end
+  end
+
   // Command stage by the south pins, ahead of the long way north to the sequencer
   logic        cmd_stage_full;
   logic        cmd_stage_empty;
@@ -486,12 +515,12 @@ module khaki_mma
     .wgt_out_data   (wgt_out_data[0][0]),
     .wgt_out_res    (wgt_out_res[0][0]),
     .wgt_out_valid  (wgt_out_valid[0][0]),
-    .bypass_en      (bypass_map[3]),
-    .bypass_col     (bypass_map[2:0]),
-    .inject_strobe  (inject_strobe[0]),
-    .inject_row     (inject_row),
-    .inject_col     (inject_col),
-    .inject_bit     (inject_bit),
+    .bypass_en      (row_bypass_q[0][3]),
+    .bypass_col     (row_bypass_q[0][2:0]),
+    .inject_strobe  (row_strobe_q[0][0]),
+    .inject_row     (row_inject_row_q[0]),
+    .inject_col     (row_inject_col_q[0]),
+    .inject_bit     (row_inject_bit_q[0]),
     .scan_enable    (scan_enable),
     .scan_in        (tile_scan_in[0][0]),
     .scan_out       (tile_scan_out[0][0])
@@ -522,12 +551,12 @@ module khaki_mma
     .wgt_out_data   (wgt_out_data[0][1]),
     .wgt_out_res    (wgt_out_res[0][1]),
     .wgt_out_valid  (wgt_out_valid[0][1]),
-    .bypass_en      (bypass_map[7]),
-    .bypass_col     (bypass_map[6:4]),
-    .inject_strobe  (inject_strobe[1]),
-    .inject_row     (inject_row),
-    .inject_col     (inject_col),
-    .inject_bit     (inject_bit),
+    .bypass_en      (row_bypass_q[0][7]),
+    .bypass_col     (row_bypass_q[0][6:4]),
+    .inject_strobe  (row_strobe_q[0][1]),
+    .inject_row     (row_inject_row_q[0]),
+    .inject_col     (row_inject_col_q[0]),
+    .inject_bit     (row_inject_bit_q[0]),
     .scan_enable    (scan_enable),
     .scan_in        (tile_scan_in[0][1]),
     .scan_out       (tile_scan_out[0][1])
@@ -558,12 +587,12 @@ module khaki_mma
     .wgt_out_data   (wgt_out_data[0][2]),
     .wgt_out_res    (wgt_out_res[0][2]),
     .wgt_out_valid  (wgt_out_valid[0][2]),
-    .bypass_en      (bypass_map[11]),
-    .bypass_col     (bypass_map[10:8]),
-    .inject_strobe  (inject_strobe[2]),
-    .inject_row     (inject_row),
-    .inject_col     (inject_col),
-    .inject_bit     (inject_bit),
+    .bypass_en      (row_bypass_q[0][11]),
+    .bypass_col     (row_bypass_q[0][10:8]),
+    .inject_strobe  (row_strobe_q[0][2]),
+    .inject_row     (row_inject_row_q[0]),
+    .inject_col     (row_inject_col_q[0]),
+    .inject_bit     (row_inject_bit_q[0]),
     .scan_enable    (scan_enable),
     .scan_in        (tile_scan_in[0][2]),
     .scan_out       (tile_scan_out[0][2])
@@ -594,12 +623,12 @@ module khaki_mma
     .wgt_out_data   (wgt_out_data[0][3]),
     .wgt_out_res    (wgt_out_res[0][3]),
     .wgt_out_valid  (wgt_out_valid[0][3]),
-    .bypass_en      (bypass_map[15]),
-    .bypass_col     (bypass_map[14:12]),
-    .inject_strobe  (inject_strobe[3]),
-    .inject_row     (inject_row),
-    .inject_col     (inject_col),
-    .inject_bit     (inject_bit),
+    .bypass_en      (row_bypass_q[0][15]),
+    .bypass_col     (row_bypass_q[0][14:12]),
+    .inject_strobe  (row_strobe_q[0][3]),
+    .inject_row     (row_inject_row_q[0]),
+    .inject_col     (row_inject_col_q[0]),
+    .inject_bit     (row_inject_bit_q[0]),
     .scan_enable    (scan_enable),
     .scan_in        (tile_scan_in[0][3]),
     .scan_out       (tile_scan_out[0][3])
@@ -630,12 +659,12 @@ module khaki_mma
     .wgt_out_data   (wgt_out_data[1][0]),
     .wgt_out_res    (wgt_out_res[1][0]),
     .wgt_out_valid  (wgt_out_valid[1][0]),
-    .bypass_en      (bypass_map[19]),
-    .bypass_col     (bypass_map[18:16]),
-    .inject_strobe  (inject_strobe[4]),
-    .inject_row     (inject_row),
-    .inject_col     (inject_col),
-    .inject_bit     (inject_bit),
+    .bypass_en      (row_bypass_q[1][3]),
+    .bypass_col     (row_bypass_q[1][2:0]),
+    .inject_strobe  (row_strobe_q[1][0]),
+    .inject_row     (row_inject_row_q[1]),
+    .inject_col     (row_inject_col_q[1]),
+    .inject_bit     (row_inject_bit_q[1]),
     .scan_enable    (scan_enable),
     .scan_in        (tile_scan_in[1][0]),
     .scan_out       (tile_scan_out[1][0])
@@ -666,12 +695,12 @@ module khaki_mma
     .wgt_out_data   (wgt_out_data[1][1]),
     .wgt_out_res    (wgt_out_res[1][1]),
     .wgt_out_valid  (wgt_out_valid[1][1]),
-    .bypass_en      (bypass_map[23]),
-    .bypass_col     (bypass_map[22:20]),
-    .inject_strobe  (inject_strobe[5]),
-    .inject_row     (inject_row),
-    .inject_col     (inject_col),
-    .inject_bit     (inject_bit),
+    .bypass_en      (row_bypass_q[1][7]),
+    .bypass_col     (row_bypass_q[1][6:4]),
+    .inject_strobe  (row_strobe_q[1][1]),
+    .inject_row     (row_inject_row_q[1]),
+    .inject_col     (row_inject_col_q[1]),
+    .inject_bit     (row_inject_bit_q[1]),
     .scan_enable    (scan_enable),
     .scan_in        (tile_scan_in[1][1]),
     .scan_out       (tile_scan_out[1][1])
@@ -702,12 +731,12 @@ module khaki_mma
     .wgt_out_data   (wgt_out_data[1][2]),
     .wgt_out_res    (wgt_out_res[1][2]),
     .wgt_out_valid  (wgt_out_valid[1][2]),
-    .bypass_en      (bypass_map[27]),
-    .bypass_col     (bypass_map[26:24]),
-    .inject_strobe  (inject_strobe[6]),
-    .inject_row     (inject_row),
-    .inject_col     (inject_col),
-    .inject_bit     (inject_bit),
+    .bypass_en      (row_bypass_q[1][11]),
+    .bypass_col     (row_bypass_q[1][10:8]),
+    .inject_strobe  (row_strobe_q[1][2]),
+    .inject_row     (row_inject_row_q[1]),
+    .inject_col     (row_inject_col_q[1]),
+    .inject_bit     (row_inject_bit_q[1]),
     .scan_enable    (scan_enable),
     .scan_in        (tile_scan_in[1][2]),
     .scan_out       (tile_scan_out[1][2])
@@ -738,12 +767,12 @@ module khaki_mma
     .wgt_out_data   (wgt_out_data[1][3]),
     .wgt_out_res    (wgt_out_res[1][3]),
     .wgt_out_valid  (wgt_out_valid[1][3]),
-    .bypass_en      (bypass_map[31]),
-    .bypass_col     (bypass_map[30:28]),
-    .inject_strobe  (inject_strobe[7]),
-    .inject_row     (inject_row),
-    .inject_col     (inject_col),
-    .inject_bit     (inject_bit),
+    .bypass_en      (row_bypass_q[1][15]),
+    .bypass_col     (row_bypass_q[1][14:12]),
+    .inject_strobe  (row_strobe_q[1][3]),
+    .inject_row     (row_inject_row_q[1]),
+    .inject_col     (row_inject_col_q[1]),
+    .inject_bit     (row_inject_bit_q[1]),
     .scan_enable    (scan_enable),
     .scan_in        (tile_scan_in[1][3]),
     .scan_out       (tile_scan_out[1][3])
@@ -774,12 +803,12 @@ module khaki_mma
     .wgt_out_data   (wgt_out_data[2][0]),
     .wgt_out_res    (wgt_out_res[2][0]),
     .wgt_out_valid  (wgt_out_valid[2][0]),
-    .bypass_en      (bypass_map[35]),
-    .bypass_col     (bypass_map[34:32]),
-    .inject_strobe  (inject_strobe[8]),
-    .inject_row     (inject_row),
-    .inject_col     (inject_col),
-    .inject_bit     (inject_bit),
+    .bypass_en      (row_bypass_q[2][3]),
+    .bypass_col     (row_bypass_q[2][2:0]),
+    .inject_strobe  (row_strobe_q[2][0]),
+    .inject_row     (row_inject_row_q[2]),
+    .inject_col     (row_inject_col_q[2]),
+    .inject_bit     (row_inject_bit_q[2]),
     .scan_enable    (scan_enable),
     .scan_in        (tile_scan_in[2][0]),
     .scan_out       (tile_scan_out[2][0])
@@ -810,12 +839,12 @@ module khaki_mma
     .wgt_out_data   (wgt_out_data[2][1]),
     .wgt_out_res    (wgt_out_res[2][1]),
     .wgt_out_valid  (wgt_out_valid[2][1]),
-    .bypass_en      (bypass_map[39]),
-    .bypass_col     (bypass_map[38:36]),
-    .inject_strobe  (inject_strobe[9]),
-    .inject_row     (inject_row),
-    .inject_col     (inject_col),
-    .inject_bit     (inject_bit),
+    .bypass_en      (row_bypass_q[2][7]),
+    .bypass_col     (row_bypass_q[2][6:4]),
+    .inject_strobe  (row_strobe_q[2][1]),
+    .inject_row     (row_inject_row_q[2]),
+    .inject_col     (row_inject_col_q[2]),
+    .inject_bit     (row_inject_bit_q[2]),
     .scan_enable    (scan_enable),
     .scan_in        (tile_scan_in[2][1]),
     .scan_out       (tile_scan_out[2][1])
@@ -846,12 +875,12 @@ module khaki_mma
     .wgt_out_data   (wgt_out_data[2][2]),
     .wgt_out_res    (wgt_out_res[2][2]),
     .wgt_out_valid  (wgt_out_valid[2][2]),
-    .bypass_en      (bypass_map[43]),
-    .bypass_col     (bypass_map[42:40]),
-    .inject_strobe  (inject_strobe[10]),
-    .inject_row     (inject_row),
-    .inject_col     (inject_col),
-    .inject_bit     (inject_bit),
+    .bypass_en      (row_bypass_q[2][11]),
+    .bypass_col     (row_bypass_q[2][10:8]),
+    .inject_strobe  (row_strobe_q[2][2]),
+    .inject_row     (row_inject_row_q[2]),
+    .inject_col     (row_inject_col_q[2]),
+    .inject_bit     (row_inject_bit_q[2]),
     .scan_enable    (scan_enable),
     .scan_in        (tile_scan_in[2][2]),
     .scan_out       (tile_scan_out[2][2])
@@ -882,12 +911,12 @@ module khaki_mma
     .wgt_out_data   (wgt_out_data[2][3]),
     .wgt_out_res    (wgt_out_res[2][3]),
     .wgt_out_valid  (wgt_out_valid[2][3]),
-    .bypass_en      (bypass_map[47]),
-    .bypass_col     (bypass_map[46:44]),
-    .inject_strobe  (inject_strobe[11]),
-    .inject_row     (inject_row),
-    .inject_col     (inject_col),
-    .inject_bit     (inject_bit),
+    .bypass_en      (row_bypass_q[2][15]),
+    .bypass_col     (row_bypass_q[2][14:12]),
+    .inject_strobe  (row_strobe_q[2][3]),
+    .inject_row     (row_inject_row_q[2]),
+    .inject_col     (row_inject_col_q[2]),
+    .inject_bit     (row_inject_bit_q[2]),
     .scan_enable    (scan_enable),
     .scan_in        (tile_scan_in[2][3]),
     .scan_out       (tile_scan_out[2][3])
@@ -918,12 +947,12 @@ module khaki_mma
     .wgt_out_data   (wgt_out_data[3][0]),
     .wgt_out_res    (wgt_out_res[3][0]),
     .wgt_out_valid  (wgt_out_valid[3][0]),
-    .bypass_en      (bypass_map[51]),
-    .bypass_col     (bypass_map[50:48]),
-    .inject_strobe  (inject_strobe[12]),
-    .inject_row     (inject_row),
-    .inject_col     (inject_col),
-    .inject_bit     (inject_bit),
+    .bypass_en      (row_bypass_q[3][3]),
+    .bypass_col     (row_bypass_q[3][2:0]),
+    .inject_strobe  (row_strobe_q[3][0]),
+    .inject_row     (row_inject_row_q[3]),
+    .inject_col     (row_inject_col_q[3]),
+    .inject_bit     (row_inject_bit_q[3]),
     .scan_enable    (scan_enable),
     .scan_in        (tile_scan_in[3][0]),
     .scan_out       (tile_scan_out[3][0])
@@ -954,12 +983,12 @@ module khaki_mma
     .wgt_out_data   (wgt_out_data[3][1]),
     .wgt_out_res    (wgt_out_res[3][1]),
     .wgt_out_valid  (wgt_out_valid[3][1]),
-    .bypass_en      (bypass_map[55]),
-    .bypass_col     (bypass_map[54:52]),
-    .inject_strobe  (inject_strobe[13]),
-    .inject_row     (inject_row),
-    .inject_col     (inject_col),
-    .inject_bit     (inject_bit),
+    .bypass_en      (row_bypass_q[3][7]),
+    .bypass_col     (row_bypass_q[3][6:4]),
+    .inject_strobe  (row_strobe_q[3][1]),
+    .inject_row     (row_inject_row_q[3]),
+    .inject_col     (row_inject_col_q[3]),
+    .inject_bit     (row_inject_bit_q[3]),
     .scan_enable    (scan_enable),
     .scan_in        (tile_scan_in[3][1]),
     .scan_out       (tile_scan_out[3][1])
@@ -990,12 +1019,12 @@ module khaki_mma
     .wgt_out_data   (wgt_out_data[3][2]),
     .wgt_out_res    (wgt_out_res[3][2]),
     .wgt_out_valid  (wgt_out_valid[3][2]),
-    .bypass_en      (bypass_map[59]),
-    .bypass_col     (bypass_map[58:56]),
-    .inject_strobe  (inject_strobe[14]),
-    .inject_row     (inject_row),
-    .inject_col     (inject_col),
-    .inject_bit     (inject_bit),
+    .bypass_en      (row_bypass_q[3][11]),
+    .bypass_col     (row_bypass_q[3][10:8]),
+    .inject_strobe  (row_strobe_q[3][2]),
+    .inject_row     (row_inject_row_q[3]),
+    .inject_col     (row_inject_col_q[3]),
+    .inject_bit     (row_inject_bit_q[3]),
     .scan_enable    (scan_enable),
     .scan_in        (tile_scan_in[3][2]),
     .scan_out       (tile_scan_out[3][2])
@@ -1026,12 +1055,12 @@ module khaki_mma
     .wgt_out_data   (wgt_out_data[3][3]),
     .wgt_out_res    (wgt_out_res[3][3]),
     .wgt_out_valid  (wgt_out_valid[3][3]),
-    .bypass_en      (bypass_map[63]),
-    .bypass_col     (bypass_map[62:60]),
-    .inject_strobe  (inject_strobe[15]),
-    .inject_row     (inject_row),
-    .inject_col     (inject_col),
-    .inject_bit     (inject_bit),
+    .bypass_en      (row_bypass_q[3][15]),
+    .bypass_col     (row_bypass_q[3][14:12]),
+    .inject_strobe  (row_strobe_q[3][3]),
+    .inject_row     (row_inject_row_q[3]),
+    .inject_col     (row_inject_col_q[3]),
+    .inject_bit     (row_inject_bit_q[3]),
     .scan_enable    (scan_enable),
     .scan_in        (tile_scan_in[3][3]),
     .scan_out       (tile_scan_out[3][3])

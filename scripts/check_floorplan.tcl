@@ -669,7 +669,7 @@ foreach inst $cells {
   set master [$inst getMaster]
   if {[is_scan_flop $master]} {
     lappend flops $inst
-  } elseif {[is_flop $master] && ![regexp {u_(core|ring)_reset\W} [$inst getName]]} {
+  } elseif {[is_flop $master] && ![regexp {u_(core|ring|port|unit|tile)_reset\W} [$inst getName]]} {
     lappend plain_flops [$inst getName]
   }
   if {[is_scan_flop $master] || [string match ICG* [$master getName]]} {
@@ -687,7 +687,7 @@ report_item scan/enable [expr {![llength $scan_enable_faults]}] \
 # The elements that continue a chain from a net, through repeaters.
 proc chain_loads {net depth} {
   set found {}
-  if {$net eq "NULL" || $depth > 6} {
+  if {$net eq "NULL" || $depth > 64} {
     return $found
   }
   foreach port [$net getBTerms] {

@@ -38,9 +38,9 @@ model = ["tb/models/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "mma_tile"
-lef = "$tile/mma_tile.lef"
+lef = "$tile/views/mma_tile.lef"
 gds = "$tile/6_final.gds"
-lib = { slow = "$tile/mma_tile_ss.lib", typical = "$tile/mma_tile_tt.lib", fast = "$tile/mma_tile_ff.lib" }
+lib = { slow = "$tile/views/mma_tile_ss.lib", typical = "$tile/views/mma_tile_tt.lib", fast = "$tile/views/mma_tile_ff.lib" }
 
 # resets
 [[crossing]]

@@ -309,10 +309,10 @@ for {set r 0} {$r < $grid_rows} {incr r} {
 # registers beside the ring node. Left free, the configuration registers
 # follow their tile pins over the whole die and the decode between them
 # crosses it several times.
-proc unit_region {name units boxes} {
+proc unit_region {name units boxes {type INCLUSIVE}} {
   global block dbu
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
+  $region setRegionType $type
   set area 0.0
   foreach box $boxes {
     lassign [lmap v $box {expr {round($v * $dbu)}}] x0 y0 x1 y1
@@ -349,6 +349,17 @@ set load_end [expr {$core_x + $edge_inset + [llength $load_pins] * $pin_pitch}]
 unit_region load {u_load} [list \
   [list $core_x $core_y [expr {$load_end + $load_region_margin}] [expr {$grid_y - $tile_halo}]] \
   [list $core_x [expr {$grid_y - $tile_halo}] [expr {$core_x + $small_w + $sram_halo}] [expr {$act_bottom - $sram_halo}]]]
+
+# The command stage and the two core reset synchronizers stay by the middle
+# pins, so the command input and the port gating keep their short paths and
+# only the stage's output makes the long way north to the sequencer. The
+# region is a fence, because the timing-driven placer pulled the stage into the
+# north strip past an inclusive one, and the 550 ps input delay of the command
+# port then missed by 140 ps.
+set middle_end [expr {$middle_start + [llength $middle_pins] * $pin_pitch}]
+unit_region command {u_cmd_stage u_core_reset u_port_reset} [list \
+  [list [expr {$middle_start - $command_region_margin}] $core_y \
+        [expr {$middle_end + $command_region_margin}] [expr {$grid_y - $tile_halo}]]] EXCLUSIVE
 
 # taps and the keep-out around every macro
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -20,7 +20,46 @@ global_placement -incremental -density $place_density -overflow $place_overflow 
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
-estimate_parasitics -placement
+# The scan enable tree is built afresh from the port. The placement before
+# had strung up to 68 buffers in a row on some of its branches.
+proc repeaters_behind {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend found [$inst getName]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[repeaters_behind [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set scan_enable_net [[[ord::get_db_block] findBTerm scan_enable] getNet]
+set scan_enable_repeaters [repeaters_behind $scan_enable_net]
+if {[llength $scan_enable_repeaters]} {
+  remove_buffers {*}$scan_enable_repeaters
+}
+
+# Repair on global routes, whose layers price the long wires over the tile
+# grid at M7 rather than at the placement estimate's average layer. Repair
+# puts some buffers inside the grid, and the legalizer moves them to the
+# nearest row at its edge, so each further round repairs what that move cost.
+# An incremental placement here undid most of the repair, and an electrical
+# repair after the last timing round lost 300 ps, so each round does both.
+for {set round 0} {$round < $repair_rounds} {incr round} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+}
+
+global_route -allow_congestion
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators

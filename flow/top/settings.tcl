@@ -11,7 +11,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir    [env_or TOP_BUILD_DIR build/top]
 set netlist      [env_or TOP_NETLIST $build_dir/1_synth/khaki_mma.v]
 set sdc_file     [env_or TOP_SDC constraints/khaki_mma.sdc]
-set tile_lef     [env_or TILE_LEF build/tile/mma_tile.lef]
+set tile_views   [env_or TILE_VIEWS build/tile/views]
+set tile_lef     [env_or TILE_LEF $tile_views/mma_tile.lef]
 set threads      8
 
 # technology and cells
@@ -47,8 +48,8 @@ dict set liberty ff [corner_libraries FF]
 
 # The SRAMs have a typical view only, so both corners read it.
 set sram_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x256.lib]
-dict set tile_lib ss [env_or TILE_LIB_SS build/tile/mma_tile_ss.lib]
-dict set tile_lib ff [env_or TILE_LIB_FF build/tile/mma_tile_ff.lib]
+dict set tile_lib ss [env_or TILE_LIB_SS $tile_views/mma_tile_ss.lib]
+dict set tile_lib ff [env_or TILE_LIB_FF $tile_views/mma_tile_ff.lib]
 
 # timing, with on-chip variation and the SRAM derate in the SDC
 set dont_use    {*_ASAP7_75t_R DFFHQx4* DFFLQ* DHL* DLL* SDFL* *x1p*_ASAP7* *xp*_ASAP7*}
@@ -78,6 +79,7 @@ set tile_halo          [expr {$channel / 2.0 + 1.0}]
 # floorplan: unit regions
 set ring_region_width  120.0
 set load_region_margin 40.0
+set command_region_margin 20.0
 
 # floorplan: pins
 set pin_pitch    0.192
@@ -119,3 +121,13 @@ set tie_separation 0
 set slew_margin    20
 set cap_margin     20
 set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# timing repair on global routes
+set setup_margin   10
+set repair_rounds  3
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer  M5
+set hold_margin       5

@@ -3,6 +3,18 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 
+# Options that only the layout tool's own commands take, kept with the tools
+set tool_options {}
+if {[info exists ::env(LAYOUT_TOOL_OPTIONS)]} {
+  source $::env(LAYOUT_TOOL_OPTIONS)
+}
+proc tool_options {command} {
+  if {[dict exists $::tool_options $command]} {
+    return [dict get $::tool_options $command]
+  }
+  return {}
+}
+
 # corners
 define_corners {*}$corners
 foreach corner $corners {

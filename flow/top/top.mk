@@ -4,14 +4,22 @@ TOP_BUILD := build/top
 TOP_SDC := constraints/khaki_mma.sdc
 TOP_RTL := rtl/mma_pkg.sv $(filter-out rtl/mma_pkg.sv rtl/mma_pe.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SETUP := flow/top/settings.tcl flow/top/setup.tcl $(TOP_SDC)
-TOP_TILE_VIEWS := build/tile/mma_tile.lef $(wildcard build/tile/mma_tile_ss.lib build/tile/mma_tile_ff.lib)
+TOP_TILE_VIEWS := build/tile/views/mma_tile.lef $(wildcard build/tile/views/mma_tile_ss.lib build/tile/views/mma_tile_ff.lib)
+
+# The tile's views come from the tile's own stages, which the top must never
+# start. The top's stages therefore depend on a stamp of the views' content,
+# written here whenever it changes, and not on the views themselves.
+TOP_VIEW_STAMP := $(TOP_BUILD)/tile_views.sha256
+$(shell mkdir -p $(TOP_BUILD) && sha256sum $(TOP_TILE_VIEWS) > $(TOP_VIEW_STAMP).new 2>/dev/null; \
+	if cmp -s $(TOP_VIEW_STAMP).new $(TOP_VIEW_STAMP); then rm $(TOP_VIEW_STAMP).new; \
+	else mv $(TOP_VIEW_STAMP).new $(TOP_VIEW_STAMP); fi)
 TOP_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 
 # Each stage's script finds its inputs and writes its outputs under TOP_BUILD.
 top_layout = TOP_BUILD_DIR=$(TOP_BUILD) $(call layout,$(1),$(2))
 
-.PHONY: top top-synth top-floorplan top-pdn top-scan-swap top-place top-scan-stitch \
+.PHONY: top top-synth top-floorplan top-pdn top-scan-swap top-place top-scan-stitch top-cts \
 	top-repair top-detail-place top-report top-image
 
 top: top-detail-place top-report top-image
@@ -22,7 +30,7 @@ TOP_UNITS := mma_sequencer mma_config mma_ring_node mma_load_unit mma_unload_uni
 	mma_collector mma_row_feeder mma_col_feeder
 top-synth: $(TOP_BUILD)/1_synth/khaki_mma.v
 
-$(TOP_BUILD)/1_synth/khaki_mma.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+$(TOP_BUILD)/1_synth/khaki_mma.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_VIEW_STAMP)
 	mkdir -p $(@D)
 	SYNTH_BLACKBOX=mma_tile SYNTH_MACRO_LIBS="$(TOP_SRAM_LIBS) $(filter %_ss.lib,$(TOP_TILE_VIEWS))" \
 		$(call synthesize,khaki_mma,$(@D),$(TOP_RTL),$(TOP_SDC),$(TOP_UNITS))
@@ -36,7 +44,7 @@ top-scan-stitch: $(TOP_BUILD)/3_4_scan_stitch.odb
 top-repair: $(TOP_BUILD)/3_5_repair.odb
 top-detail-place: $(TOP_BUILD)/3_6_detail_place.odb
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth/khaki_mma.v $(TOP_TILE_VIEWS) \
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth/khaki_mma.v $(TOP_VIEW_STAMP) \
 		flow/top/floorplan.tcl $(TOP_SETUP)
 	$(call top_layout,flow/top/floorplan.tcl,$(TOP_BUILD)/2_floorplan.log)
 
@@ -72,3 +80,12 @@ doc/images/khaki_mma_placed.png: $(TOP_BUILD)/3_6_detail_place.odb flow/top/pict
 	PICTURE_DEF=$(CURDIR)/$(TOP_BUILD)/3_6_detail_place.def PICTURE_FILE=$(CURDIR)/$@ \
 		PICTURE_GRID=false PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+
+# Clock trees and hold repair
+top-cts: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/clock_report.log
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_6_detail_place.odb flow/top/cts.tcl $(TOP_SETUP)
+	$(call top_layout,flow/top/cts.tcl,$(TOP_BUILD)/4_cts.log)
+
+$(TOP_BUILD)/clock_report.log: $(TOP_BUILD)/4_cts.odb flow/top/clock_report.tcl $(TOP_SETUP)
+	$(call top_layout,flow/top/clock_report.tcl,$@)

@@ -1,0 +1,12 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+tile_cts_hold,2026-12-23,mma_tile,cts,0.3,0,6.1,,,,"gates sized by load, inclusive PE regions, chains by clock net: hold buffers 1658 to 717, skew 35 to 23 ps"
+tile_route_1,2026-12-23,mma_tile,signoff,37.3,0,5.9,0,0,4411,"first routed tile; electrical fails on 329 ports without a buffer"
+tile_route_2,2026-12-23,mma_tile,signoff,37.5,0,5.8,0,0,4409,"port buffers, hold padding off, straps at 2.7 um, ECO stage; all layout checks pass"
+tile_route_3,2026-12-24,mma_tile,signoff,12.4,0,7.3,0,0,4322,"column clock gates in the RTL; all layout checks pass; gatesim and a stale pending row fail"
+top_r6,2026-12-23,top,placement (global-route estimate),-140.3,-5260.4,-0.7,0,not run,,RTL with cmd_ready held in reset; placer pulled the command stage into the north strip past its inclusive region
+top_r6_cts,2026-12-23,top,clock tree (global-route estimate),-255.6,-14195.7,-7.4,not read,not run,,stock tree on top_r6: insertion 792 to 847 ps at top flops; adjacent tiles 55 ps apart
+top_r7,2026-12-24,top,placement (global-route estimate),8.8,0.0,-0.2,0,not run,7295,RTL with a reset synchronizer per unit and tile; command region a fence; scan_enable branches 66 buffers deep
+top_r7_trial,2026-12-24,top,placement (global-route estimate),-24.1,-76.5,-0.2,0,not run,,scan_enable nets kept from repair in the rounds; deep branches stayed; not kept
+top_r8,2026-12-24,top,placement (global-route estimate),-40.2,-184.8,-0.5,0,not run,7451,scan_enable tree rebuilt before the rounds (26 deep); flow -47.5; SLVT 7.8%; 18 slew misses into the grid
+top_r8_trial,2026-12-24,top,placement (global-route estimate),-41.8,-123.8,-0.5,0,not run,,four repair rounds instead of three; not kept
+top_r8_cts,2026-12-24,top,clock tree (global-route estimate),-132.1,-3213.2,0.8,not read,not run,,stock tree: insertion 846 to 906 ps at top flops (limit 595); adjacent tiles 68 ps apart; 230 hold buffers
