@@ -454,7 +454,7 @@ module khaki_mma_tb;
   logic [7:0] ring_fwd_data = '0;
   int ring_in_pos = 0;
   bit ring_in_ours = 0;
-  bit ring_rst_low_prev = 1;
+  bit ring_rst_low_prev = 0;  // the first edge is where the reset acts, so it is not judged
   int ring_settle = 0;
   bit ring_lenient = 1;
   logic [7:0] answer_bytes [$];
