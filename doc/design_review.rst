@@ -25,7 +25,7 @@ top-level testbench chosen with ``+test=NAME``.
      - high
      - Drain slots follow finish times. Block n + 1 starts
        max(K(n), K(n) - K(n+1) + 32) cycles after block n.
-     - bench run ``falling_k``, and an assertion in the tile that a drain
+     - bench run ``falling``, and an assertion in the tile that a drain
        write never meets a valid slot
    * - R2
      - Load beats carry no type. If one load's activation transfer ends and
@@ -40,7 +40,7 @@ top-level testbench chosen with ``+test=NAME``.
        activation block and a quarter of the next weight block, and the first
        load a whole weight block, so the order follows from the commands
        alone.
-     - bench runs ``startup_stream``, ``load_gaps`` and ``workload``
+     - bench runs ``startup`` and ``workload``
    * - R3
      - Nine K = 4 computes to slots 0 to 7 and then slot 0 again keep each
        result buffer written on every cycle. The unload of slot 0 never gets a
@@ -49,7 +49,7 @@ top-level testbench chosen with ``+test=NAME``.
      - high
      - Slots are free, filling, full or unloading, and a compute waits for a
        free slot. Unload reads give way to collector writes.
-     - bench runs ``short_k_slots`` and ``unload_backpressure``
+     - bench run ``slots``
        (``unload_ready`` low for 2,000 cycles at K = 256)
    * - R4
      - A read answer is ready two or more ring cycles after its request while
@@ -59,7 +59,7 @@ top-level testbench chosen with ``+test=NAME``.
      - Forwarding is never delayed, and an answer waits until the node's input
        is idle. The master's rules are stated in the
        Khaki-MMA interface (see R15).
-     - bench run ``ring_forwarding``
+     - bench run ``ring``
    * - R5
      - ``ring_rst_n`` falls just after a core edge has captured a write
        request. The core sees a one-cycle request with the address and data
@@ -72,7 +72,7 @@ top-level testbench chosen with ``+test=NAME``.
        core acts only on a rising request. The ring side's copy of the core's
        reset state starts as in reset, and a core reset lasts at least 4 ring
        cycles.
-     - bench run ``reset_ring_transfer``, each reset at every core cycle of
+     - bench run ``reset``, each reset at every core cycle of
        one transfer from a random start state
    * - R6
      - Shifting 0s through a reset synchronizer on a scan chain resets every
@@ -91,14 +91,14 @@ top-level testbench chosen with ``+test=NAME``.
      - high
      - A bypass-map write is held, with its ring answer, until the array and
        the drain are empty.
-     - bench run ``bypass_mid_block``
+     - bench run ``midwrite``
    * - R8
      - With 16 cycles of hand-over, 16 blocks at K = 256 take 15 x 272 + 256 +
        46 = 4,382 cycles for 2,097,152 MACs, 478.6 a cycle, below 480.
      - medium
      - 4 cycles of hand-over are planned (499.1 MACs a cycle) and 12 allowed
        (485.2), with the array's fill skew counted in the window.
-     - bench run ``workload_stretched``, each hand-over stretched to 12
+     - bench run ``handover``, each hand-over stretched by 8
        cycles, at least 480 MACs a cycle
    * - R9
      - At about 1.6 W/mm2, single-point M9 feeds 50 um apart give about 2.7%
@@ -145,7 +145,7 @@ top-level testbench chosen with ``+test=NAME``.
      - A pending bypass-map write stops all new compute starts until the new
        map has reached the tile. The write then waits only for the blocks
        already started.
-     - bench run ``bypass_full_queue``, answer within the bound and results
+     - bench run ``midwrite``, answer within the bound and results
        against the model
    * - R13
      - Four computes share one weight block. If each compute freed both of its
@@ -156,7 +156,7 @@ top-level testbench chosen with ``+test=NAME``.
      - The compute command carries a release bit for each buffer. After the
        block's last read a buffer becomes free if its bit is set, and returns
        to loaded otherwise.
-     - bench runs ``buffer_release`` and ``workload``
+     - bench run ``workload``
    * - R14
      - From a random start state, a core reset clears the bypass map and
        closes the spare column's clock gate before the spare's valid flags,
@@ -167,7 +167,9 @@ top-level testbench chosen with ``+test=NAME``.
      - high
      - The spare's clock gate, and any other gate in front of control flops,
        is forced open while the tile's reset is asserted.
-     - bench run ``spare_after_reset`` from a random start state
+     - tile unit bench (a random start with stale spare valids and a reset
+       in mid-block); the top-level case, a mid-drain reset followed by
+       enabling the same spare again, is not yet in the bench
    * - R15
      - The master sends a read to one node and, before its answer, a packet
        for another. The first node's answer becomes ready while the second
@@ -178,7 +180,7 @@ top-level testbench chosen with ``+test=NAME``.
      - Only one request may be unanswered on the whole ring. The master waits
        for each answer, that of a held bypass write included, before it sends
        another packet.
-     - bench runs ``ring_forwarding`` and ``bypass_full_queue``, with the
+     - bench runs ``ring`` and ``midwrite``, with the
        testbench's master keeping the rule
 
 The first pass also noted that the weight SRAMs have all their pins on the

@@ -518,34 +518,30 @@ author, and a run is chosen with ``+test=NAME``. The tile is tested where it
 stands, by that testbench. Each run compares all unloaded results with the
 model.
 
-=========================  ==========================================================
-bench run                  covers
-=========================  ==========================================================
-``k_range``                ordinary blocks over the whole K range, 1 to 256
-``falling_k``              K pairs 256 then 4, 4 then 1 and 40 then 10, back to back
-``bypass_tiles``           a column remapped in several tiles
-``bypass_mid_block``       a bypass write at a random cycle of a block
-``bypass_full_queue``      a bypass write with the compute queue full, answered
-                           within the bound
-``inject``                 error injection, with and without a bypassed column,
-                           logged at the right row and column
-``short_k_slots``          nine K = 4 computes to slots 0 to 7 and slot 0 again
-``unload_backpressure``    K = 256 with ``unload_ready`` low for 2,000 cycles
-``startup_stream``         the host's start-up load stream
-``load_gaps``              random gaps in ``load_valid`` and late computes
-``buffer_release``         every combination of release bits, and reuse of a buffer
-                           left loaded
-``port_backpressure``      back-pressure on every port
-``ring_forwarding``        reads among packets for other nodes, each forwarded byte
-                           and answer checked
-``reset_alone``            each reset alone, in mid-traffic, at its minimum length,
-                           and an access in the first cycle after it ends
-``reset_together``         both resets together at their minimum lengths
-``reset_ring_transfer``    each reset at every core cycle of one ring transfer
-``spare_after_reset``      a reset with the spare disabled, then the spare enabled
-``workload``               the sustained workload, throughput and power activity
-``workload_stretched``     the workload with each hand-over stretched to 12 cycles
-=========================  ==========================================================
+================  ==========================================================
+bench run         covers
+================  ==========================================================
+``basic``         ordinary blocks over the whole K range, 1 to 256
+``falling``       K pairs 256 then 4, 4 then 1 and 40 then 10, back to back
+``remap``         a column remapped in several tiles, results bit for bit
+``midwrite``      a bypass write at a random cycle of a block, with the
+                  compute queue full, answered within the bound
+``inject``        error injection, with and without a bypassed column,
+                  logged at the right row and column
+``slots``         nine K = 4 computes to slots 0 to 7 and slot 0 again, and
+                  K = 256 with ``unload_ready`` low for 2,000 cycles
+``startup``       the host's start-up load stream, random gaps in
+                  ``load_valid`` and late computes
+``ring``          reads among packets for other nodes, each forwarded byte
+                  and answer checked
+``reset``         each reset alone in mid-traffic, both together, each at
+                  every core cycle of one ring transfer, at the minimum
+                  lengths, and an access in the first cycle after each ends
+``backpressure``  back-pressure on every port
+``workload``      the sustained workload, with weight buffers released on
+                  their fourth use, throughput and power activity
+``handover``      the workload with each hand-over stretched by 8 cycles
+================  ==========================================================
 
 The reset runs start from a random state. The workload runs print
 ``FIGURE macs_per_cycle`` and ``FIGURE macs_peak`` (512), and pass at a ratio of at
