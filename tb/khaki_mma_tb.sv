@@ -241,7 +241,7 @@ module khaki_mma_tb;
   bit stall_enable [$];
 
   // Reset bookkeeping
-  bit core_rst_low_prev = 1;
+  bit core_rst_low_prev = 0;  // the first edge is where the reset acts, so it is not judged
   longint core_release_cycle = -1;
   bit first_cmd_pending = 0;
 
