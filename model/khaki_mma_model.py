@@ -32,8 +32,9 @@ KIND_MAX = 2
 KIND_SPARSE = 3
 KIND_EXTREME = 4
 
-RECORD_WORDS = 520
-HEADER_WORDS = 8
+ARMS = 3
+HEADER_WORDS = 8 + ARMS
+RECORD_WORDS = HEADER_WORDS + ROWS * COLS
 
 
 def xorshift32(state):
@@ -79,6 +80,21 @@ def make_operands(seed, kind, lanes):
 
 def residue8(value):
     return value % 3
+
+
+def tile_of(row, col):
+    return (row // 4) * 4 + col // 8
+
+
+def drain_order(position):
+    """Order in which the collector checks a block's results.
+
+    Column j of row i leaves the grid 63 - j + i cycles into the drain, and the
+    collector lines the four rows of a tile row up on its last row, so results
+    are checked by tile row plus 3, less column, and by row within a cycle.
+    """
+    row, col = position
+    return (4 * (row // 4) + 3 - col, row)
 
 
 def residue32(value):
@@ -163,7 +179,7 @@ class Engine:
         self.control = 0
         self.bypass = [0, 0]
         self.inject = 0
-        self.armed = None
+        self.armed = {}
         self.log_valid = 0
         self.log_row = 0
         self.log_col = 0
@@ -213,13 +229,14 @@ class Engine:
                 total = sum(x * y for x, y in zip(a, w))
                 pe_residue = sum(x * residue8(y) for x, y in zip(a_res, w)) % 3
                 value = total & MASK32
-                if self.armed and self.armed[:2] == (i, j):
-                    value ^= 1 << self.armed[2]
+                arm = self.armed.get(tile_of(i, j))
+                if arm and arm[:2] == (i, j):
+                    value ^= 1 << arm[2]
                 if residue32(value) != pe_residue:
                     mismatches.append((i, j))
                 block[i][j] = value
-        self.armed = None
-        for row, col in sorted(mismatches):
+        self.armed = {}
+        for row, col in sorted(mismatches, key=drain_order):
             self._log_mismatch(row, col)
         self.slots[slot] = block
 
@@ -280,7 +297,8 @@ class Engine:
         elif address == REG_INJECT:
             self.inject = data
             if data >> 31:
-                self.armed = ((data >> 10) & 0xF, (data >> 5) & 0x1F, data & 0x1F)
+                row, col = (data >> 10) & 0xF, (data >> 5) & 0x1F
+                self.armed[tile_of(row, col)] = (row, col, data & 0x1F)
         elif address == REG_ERROR_LOG:
             if data >> 31:
                 self.log_valid = 0
@@ -299,25 +317,29 @@ class Engine:
 
 class Record:
     def __init__(self, k, act_seed, wgt_seed, act_kind=KIND_RANDOM, wgt_kind=KIND_RANDOM,
-                 inject=None, clear_log=False, irq_enable=False, bypass=(0, 0)):
+                 arms=(), clear_log=False, irq_enable=False, bypass=(0, 0), bypass_late=False):
+        assert len(arms) <= ARMS
         self.k = k
         self.act_seed = act_seed
         self.wgt_seed = wgt_seed
         self.act_kind = act_kind
         self.wgt_kind = wgt_kind
-        self.inject = inject
+        self.arms = list(arms)
         self.clear_log = clear_log
         self.irq_enable = irq_enable
         self.bypass = bypass
+        self.bypass_late = bypass_late
 
     def control_word(self):
         word = ((self.k - 1) & 0xFF) | (self.act_kind << 8) | (self.wgt_kind << 11)
-        if self.inject:
-            row, col, bit = self.inject
-            word |= (1 << 14) | (bit << 15) | (row << 20) | (col << 24)
+        word |= int(self.bypass_late) << 14
         word |= int(self.clear_log) << 29
         word |= int(self.irq_enable) << 30
         return word
+
+    def inject_words(self):
+        words = [(1 << 31) | (row << 10) | (col << 5) | bit for row, col, bit in self.arms]
+        return words + [0] * (ARMS - len(words))
 
 
 def run_record(engine, record):
@@ -328,14 +350,19 @@ def run_record(engine, record):
     wgt_words = [pack_lanes(word, 8) for word in wgt]
     k = record.k
 
+    # The map may be written after the arms, since the PE is found when the block completes
     engine.ring_write(REG_CONTROL, int(record.irq_enable))
-    engine.ring_write(REG_BYPASS_LO, record.bypass[0])
-    engine.ring_write(REG_BYPASS_HI, record.bypass[1])
+    if not record.bypass_late:
+        engine.ring_write(REG_BYPASS_LO, record.bypass[0])
+        engine.ring_write(REG_BYPASS_HI, record.bypass[1])
     if record.clear_log:
         engine.ring_write(REG_ERROR_LOG, 1 << 31)
-    if record.inject:
-        row, col, bit = record.inject
-        engine.ring_write(REG_INJECT, (1 << 31) | (row << 10) | (col << 5) | bit)
+    for word in record.inject_words():
+        if word:
+            engine.ring_write(REG_INJECT, word)
+    if record.bypass_late:
+        engine.ring_write(REG_BYPASS_LO, record.bypass[0])
+        engine.ring_write(REG_BYPASS_HI, record.bypass[1])
 
     command = load_command(0, 1, 0, (k + 1) // 2, 0, 1, 0, k)
     engine.load(command, load_beats(command, act_words, wgt_words))
@@ -356,6 +383,7 @@ def write_case(path, records, script_name):
         block, error_log, irq = run_record(engine, record)
         words += [record.act_seed, record.wgt_seed, record.control_word(),
                   record.bypass[0], record.bypass[1], error_log, irq, record.k + 46]
+        words += record.inject_words()
         for i in range(ROWS):
             words += block[i]
     with open(path, 'w') as handle:
@@ -387,6 +415,70 @@ class SeedSource:
         return self.state
 
 
+def first_is_clear(arms):
+    """True when the first flip in drain order is first by some cycles, with or without
+    the collector's row alignment."""
+    keys = sorted(drain_order(arm[:2]) for arm in arms)
+    if len(keys) > 1 and keys[1][0] - keys[0][0] < 2:
+        return False
+    positions = [arm[:2] for arm in arms]
+    return min(positions, key=drain_order) == min(positions, key=lambda p: p[0] - p[1])
+
+
+def draw_arms(seeds, tiles, bypass):
+    """One arm in each tile, on distinct rows inside the tiles, with the logged flip clear.
+
+    Each arm but the last is followed by an arm on another row before the block
+    completes, so a tile that took the row of a later write would flip the wrong PE.
+    """
+    while True:
+        rows = [0, 1, 2, 3]
+        for n in range(3, 0, -1):
+            m = seeds.next() % (n + 1)
+            rows[n], rows[m] = rows[m], rows[n]
+        arms = []
+        for n, tile in enumerate(tiles):
+            column = seeds.next() % 8
+            if tile in bypass and n == 0:
+                column = 7
+            arms.append((4 * (tile // 4) + rows[n], 8 * (tile % 4) + column, seeds.next() % 32))
+        if first_is_clear(arms):
+            return arms
+
+
+def inject_records(seeds):
+    spare = {11: 2, 10: 0, 15: 7, 1: 5, 12: 3, 6: 4}
+    spare_late = {t: (t * 3 + 1) % 8 for t in range(16)}
+    groups = [[2 * b, 2 * b + 1, (2 * b + 6) % 16] for b in range(8)]
+    groups[5] = [11, 10, 1]
+    groups[6] = [12, 13, 6]
+    arms = [draw_arms(seeds, group, spare if b == 5 else spare_late if b >= 6 else {})
+            for b, group in enumerate(groups)]
+    arms[0][0] = (0, 0, 0)
+    assert first_is_clear(arms[0])
+    plan = [
+        # (k, arms, clear, irq_enable, bypass, bypass written after the arms)
+        (17, arms[0], True, True, {}, False),
+        (9, arms[1], True, True, {}, False),
+        (5, [(15, 31, 31)], True, False, {}, False),
+        (3, [], False, True, {}, False),
+        (17, arms[2], True, True, {}, False),
+        (9, arms[3], True, True, {}, False),
+        (2, arms[4], True, True, {}, False),
+        (64, arms[5], True, True, spare, False),
+        (9, arms[6], True, True, spare_late, True),
+        (1, arms[7], False, True, spare_late, False),
+        (2, [], True, True, {}, False),
+    ]
+    followed = {tile_of(row, col) for group in arms for row, col, _ in group[:-1]}
+    assert followed == set(range(16))
+    for group in arms:
+        assert all(row % 4 != group[-1][0] % 4 for row, _, _ in group[:-1])
+    return [Record(k, seeds.next(), seeds.next(), arms=group, clear_log=clear, irq_enable=irq,
+                   bypass=bypass_map(config), bypass_late=late)
+            for k, group, clear, irq, config, late in plan]
+
+
 def build_cases():
     seeds = SeedSource(0x6B686B69)
     cases = {}
@@ -405,17 +497,17 @@ def build_cases():
         falling.append(Record(second, seeds.next(), seeds.next()))
     cases['falling'] = falling
 
+    # Every tile bypasses each of its eight columns in one of the first eight blocks
+    remap_seeds = SeedSource(0x72656D61)
     remap = []
-    configs = [
-        ({0: 0, 5: 7, 10: 3, 15: 7}, (256, 17)),
-        ({t: (t * 5 + 3) % 8 for t in range(16)}, (64, 1)),
-        ({3: 0, 12: 7, 6: 4, 9: 0, 14: 7}, (33,)),
-        ({}, (5,)),
-    ]
-    for config, depths in configs:
-        for k in depths:
-            remap.append(Record(k, seeds.next(), seeds.next(), bypass=bypass_map(config)))
+    for phase, k in enumerate((256, 17, 40, 2, 33, 9, 96, 4)):
+        config = {t: (t + phase + 3 * (t // 8)) % 8 for t in range(16)}
+        remap.append(Record(k, remap_seeds.next(), remap_seeds.next(), bypass=bypass_map(config)))
+    for config, k in (({0: 0, 5: 7, 10: 3, 15: 7}, 17), ({}, 5)):
+        remap.append(Record(k, remap_seeds.next(), remap_seeds.next(), bypass=bypass_map(config)))
     cases['remap'] = remap
+    for _ in range(12):
+        seeds.next()
 
     act_seed, wgt_seed = seeds.next(), seeds.next()
     midwrite = []
@@ -424,26 +516,9 @@ def build_cases():
         midwrite.append(Record(200, act_seed, wgt_seed, bypass=bypass_map(config)))
     cases['midwrite'] = midwrite
 
-    inject = []
-    spare_tile = {6: 2, 10: 0, 15: 7}
-    plan = [
-        # (k, inject, clear, irq_enable, bypass)
-        (17, (0, 0, 0), True, True, {}),
-        (9, (15, 31, 31), False, True, {}),
-        (5, (7, 13, 5), False, False, {}),
-        (3, None, False, True, {}),
-        (17, (6, 23, 17), True, True, spare_tile),
-        (9, (5, 22, 30), False, True, spare_tile),
-        (9, (9, 16, 1), False, True, spare_tile),
-        (5, (13, 31, 12), True, False, spare_tile),
-        (64, (3, 8, 31), True, True, {}),
-        (1, (12, 4, 0), False, True, {}),
-        (2, None, True, True, {}),
-    ]
-    for k, where, clear, irq, config in plan:
-        inject.append(Record(k, seeds.next(), seeds.next(), inject=where, clear_log=clear,
-                             irq_enable=irq, bypass=bypass_map(config)))
-    cases['inject'] = inject
+    cases['inject'] = inject_records(SeedSource(0x696E6A65))
+    for _ in range(22):
+        seeds.next()
 
     slots = [Record(4, seeds.next(), seeds.next()) for _ in range(9)]
     shared_weights = seeds.next()
@@ -456,12 +531,12 @@ def build_cases():
     cases['startup'] = startup
 
     cases['ring'] = [
-        Record(17, seeds.next(), seeds.next(), inject=(11, 26, 9), clear_log=True, irq_enable=True),
-        Record(9, seeds.next(), seeds.next(), inject=(2, 3, 20), irq_enable=True),
+        Record(17, seeds.next(), seeds.next(), arms=[(11, 26, 9)], clear_log=True, irq_enable=True),
+        Record(9, seeds.next(), seeds.next(), arms=[(2, 3, 20)], irq_enable=True),
     ]
 
     cases['reset'] = [
-        Record(17, seeds.next(), seeds.next(), inject=(4, 19, 3), irq_enable=True),
+        Record(17, seeds.next(), seeds.next(), arms=[(4, 19, 3)], irq_enable=True),
         Record(128, seeds.next(), seeds.next()),
         Record(256, seeds.next(), seeds.next()),
         Record(23, seeds.next(), seeds.next()),

@@ -21,7 +21,9 @@ dut_files="rtl/mma_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/mma_pkg.sv$' | tr '\n' '
 
 obj=${BENCH_OBJ:-build/bench/obj}
 mkdir -p "$obj" build/bench/logs
+# Same C++ optimisation as the sign-off build, so the run times compare
 verilator --binary --timing -j 8 --top-module khaki_mma_tb -Mdir "$obj" -o khaki_mma_tb \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
   $dut_files tb/mma_tb_pkg.sv tb/khaki_mma_tb.sv > build/bench/logs/build.log 2>&1
 if [ $? -ne 0 ]; then

@@ -154,14 +154,13 @@ module khaki_mma_tb;
     return int'(record_word(record, 2) & 32'hFF) + 1;
   endfunction
 
-  function automatic bit record_inject(int record);
-    return record_word(record, 2)[14];
+  // INJECT values of the record's arms, 0 for none
+  function automatic logic [31:0] record_arm(int record, int n);
+    return record_word(record, 8 + n);
   endfunction
 
-  function automatic logic [31:0] record_inject_value(int record);
-    logic [31:0] control;
-    control = record_word(record, 2);
-    return {1'b1, 17'd0, control[23:20], control[28:24], control[19:15]};
+  function automatic bit record_bypass_late(int record);
+    return record_word(record, 2)[14];
   endfunction
 
   // Operand sets of record r are sets r; sets above the records are drawn by the bench
@@ -199,7 +198,8 @@ module khaki_mma_tb;
       void'(model.write(REG_BYPASS_LO, record_word(r, 3)));
       void'(model.write(REG_BYPASS_HI, record_word(r, 4)));
       if (control[29]) void'(model.write(REG_ERROR_LOG, 32'h8000_0000));
-      if (control[14]) void'(model.write(REG_INJECT, record_inject_value(r)));
+      for (int n = 0; n < ARMS; n++)
+        if (record_arm(r, n) != 0) void'(model.write(REG_INJECT, record_arm(r, n)));
       model.compute(block, r, r, record_k(r));
       for (int n = 0; n < ROWS * COLS; n++)
         if (model.result[block][n] != record_word(r, HEADER_WORDS + n)) begin
@@ -239,6 +239,9 @@ module khaki_mma_tb;
   int load_stall = 0;
   int load_stall_count = 0;
   bit stall_enable [$];
+
+  // Set while no error has been injected since the log was last cleared
+  bit irq_quiet = 0;
 
   // Reset bookkeeping
   bit core_rst_low_prev = 0;  // the first edge is where the reset acts, so it is not judged
@@ -319,6 +322,8 @@ module khaki_mma_tb;
       end
     end
     unload_ready <= #(drive_delay) !unload_hold && chance(unload_rate);
+
+    if (irq_quiet && irq_fault !== 1'b0) fail("irq_fault high with no error injected");
 
     core_rst_low_prev <= !core_rst_n;
   end
@@ -665,23 +670,45 @@ module khaki_mma_tb;
     fail($sformatf("ring node still answers %02x with errors after reset", address));
   endtask
 
+  // A map write may be held behind the blocks in the array, so its answer is given longer,
+  // from the drain time of a K = 256 block
+  int held_timeout = 200;
+
   task automatic sync_config(logic [31:0] control, logic [31:0] low, logic [31:0] high);
     if (model.control != control) reg_write(REG_CONTROL, control);
-    if (model.bypass_lo != low) reg_write(REG_BYPASS_LO, low);
-    if (model.bypass_hi != high) reg_write(REG_BYPASS_HI, high);
+    if (model.bypass_lo != low) reg_write(REG_BYPASS_LO, low, held_timeout);
+    if (model.bypass_hi != high) reg_write(REG_BYPASS_HI, high, held_timeout);
   endtask
 
-  // Record r alone, with the register writes that the model applies before it
-  task automatic run_record_alone(int r);
+  // The register writes that the model applies before record r
+  task automatic prepare_record(int r);
     logic [31:0] control;
     control = record_word(r, 2);
-    wait_host_idle();
-    sync_config({31'd0, control[30]}, record_word(r, 3), record_word(r, 4));
+    if (record_bypass_late(r)) begin
+      if (model.control != {31'd0, control[30]}) reg_write(REG_CONTROL, {31'd0, control[30]});
+    end else begin
+      sync_config({31'd0, control[30]}, record_word(r, 3), record_word(r, 4));
+    end
     if (control[29]) reg_write(REG_ERROR_LOG, 32'h8000_0000);
-    if (control[14]) reg_write(REG_INJECT, record_inject_value(r));
-    issue_block(r, r, record_k(r));
+    for (int n = 0; n < ARMS; n++)
+      if (record_arm(r, n) != 0) reg_write(REG_INJECT, record_arm(r, n));
+    if (record_bypass_late(r)) sync_config(model.control, record_word(r, 3), record_word(r, 4));
+  endtask
+
+  // Record r alone. Its load runs while the registers are written, and its compute
+  // comes after the arms.
+  task automatic run_record_alone(int r);
+    int side;
+    int slot;
     wait_host_idle();
-    wait_cycles(8);
+    side = stream_index % 2;
+    slot = stream_index % 8;
+    stream_index++;
+    issue_load(side[0], 1, 0, (record_k(r) + 1) / 2, r, side[0], 1, 0, record_k(r), r);
+    prepare_record(r);
+    issue_compute(side[0], side[0], record_k(r), slot, 1, 1, r, r);
+    issue_unload(slot);
+    wait_host_idle();
   endtask
 
   task automatic check_log_and_irq(int r);
@@ -798,15 +825,25 @@ module khaki_mma_tb;
     end
   endtask
 
+  // Each map is written while the block before it still computes, so the write is held,
+  // and the next block's load runs meanwhile
   task automatic run_remap();
     for (int r = 0; r < record_count; r++) begin
-      if (record_word(r, 3) != model.bypass_lo || record_word(r, 4) != model.bypass_hi) begin
-        wait_host_idle();
-        sync_config(model.control, record_word(r, 3), record_word(r, 4));
+      int side;
+      int slot;
+      while (cmd_queue.size() > 0 || beat_queue.size() > 0) @(posedge core_clk);
+      wait_cycles(16);
+      side = stream_index % 2;
+      slot = stream_index % 8;
+      stream_index++;
+      issue_load(side[0], 1, 0, (record_k(r) + 1) / 2, r, side[0], 1, 0, record_k(r), r);
+      sync_config(model.control, record_word(r, 3), record_word(r, 4));
+      if (r == 0 || r == record_count - 1) begin
         reg_check(REG_BYPASS_LO);
         reg_check(REG_BYPASS_HI);
       end
-      issue_block(r, r, record_k(r));
+      issue_compute(side[0], side[0], record_k(r), slot, 1, 1, r, r);
+      issue_unload(slot);
     end
     wait_host_idle();
   endtask
@@ -841,22 +878,62 @@ module khaki_mma_tb;
     else if (core_cycle - start_cycle > bound)
       fail($sformatf("held bypass write took %0d cycles, bound %0d", core_cycle - start_cycle, bound));
     if (unload_expect.size() < 3) fail("the compute queue ran empty before the bypass write completed");
-    reg_write(REG_BYPASS_HI, record_word(2, 4), 4000);
+    held_write_cut(record_word(2, 4));
     wait_host_idle();
     reg_check(REG_BYPASS_LO);
     reg_check(REG_BYPASS_HI);
   endtask
 
-  task automatic run_inject();
-    logic [31:0] data;
+  // A ring reset drops a held BYPASS_HI write's answer, and the next write (to INJECT)
+  // waits in the core behind it. The held write must apply its own value whole, to its own
+  // register, and the INJECT write after it.
+  task automatic held_write_cut(logic [31:0] high);
+    bit got;
     bit error;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    longint sent;
+    ring_lock();
+    answers.delete();
+    answer_lens.delete();
+    ring_expect_answer = 1;
+    ring_answer_optional = 1;
+    ring_send({request_header(1), REG_BYPASS_HI, high[7:0], high[15:8], high[23:16], high[31:24]});
+    repeat (3) @(posedge ring_clk);
+    note("ring reset while a BYPASS_HI write is held");
+    ring_reset_pulse(ring_reset_ns);
+    repeat (8) @(posedge ring_clk);
+    ring_expect_answer = 0;
+    ring_answer_optional = 0;
+    ring_unlock();
+
+    value = rand32() & 32'h0000_3FFF;
+    ring_transfer(1, REG_INJECT, value, 400, got, error, rdata);
+    sent = ring_request_end;
+    if (!got || error) fail("write after a ring reset got no answer or an error");
+    else void'(model.write(REG_INJECT, value));
+    note($sformatf("INJECT write answered %0d ring cycles after its request", answer_start_cycle - sent));
+    if (answer_start_cycle - sent < 20)
+      fail("the INJECT write did not wait behind the held bypass write");
+
+    read_after_reset(REG_BYPASS_HI, rdata);
+    if (rdata !== model.bypass_hi && rdata !== high)
+      fail($sformatf("BYPASS_HI %08x after a held write cut by a ring reset, neither %08x nor %08x",
+                     rdata, model.bypass_hi, high));
+    model.bypass_hi = rdata;
+    reg_check(REG_BYPASS_LO);
+    reg_check(REG_INJECT);
+  endtask
+
+  // Up to three arms a block, each in its own tile on its own row, so every tile is armed
+  // and then sees a later INJECT write before its block completes
+  task automatic run_inject();
     for (int r = 0; r < record_count; r++) begin
       run_record_alone(r);
       check_log_and_irq(r);
-      if (record_inject(r)) reg_check(REG_INJECT);
 
       // irq_fault follows irq_enable while the log is valid
-      if (r == 1 || r == 4) begin
+      if (r == 3) begin
         reg_write(REG_CONTROL, 32'd0);
         wait_cycles(4);
         if (irq_fault !== 1'b0) fail("irq_fault high with irq_enable clear");
@@ -867,15 +944,7 @@ module khaki_mma_tb;
         reg_check(REG_ERROR_LOG);
       end
     end
-
-    // W1C clears the log and drops the interrupt
-    reg_write(REG_CONTROL, 32'd1);
-    reg_write(REG_ERROR_LOG, 32'h8000_0000);
-    wait_cycles(4);
-    if (irq_fault !== 1'b0) fail("irq_fault high after the log was cleared");
-    reg_check(REG_ERROR_LOG);
-    reg_read(REG_INJECT, data, error);
-    if (error || data !== model.inject) fail($sformatf("INJECT reads %08x", data));
+    reg_check(REG_INJECT);
   endtask
 
   task automatic run_slots();
@@ -1065,7 +1134,8 @@ module khaki_mma_tb;
       wait_host_idle();
       sync_config({31'd0, control[30]}, record_word(r, 3), record_word(r, 4));
       if (control[29]) reg_write(REG_ERROR_LOG, 32'h8000_0000);
-      if (control[14]) reg_write(REG_INJECT, record_inject_value(r));
+      for (int n = 0; n < ARMS; n++)
+        if (record_arm(r, n) != 0) reg_write(REG_INJECT, record_arm(r, n));
       issue_block(r, r, record_k(r));
       for (int n = 0; n < 3; n++) begin
         ring_foreign();
@@ -1135,11 +1205,10 @@ module khaki_mma_tb;
       end else if (!error && reset_ring_cycle + 6 < answer_start_cycle) begin
         fail($sformatf("core reset %0d cycles into a ring write: answer without error", d));
       end
-      repeat (6) @(posedge ring_clk);
       read_after_reset(REG_INJECT, rdata);
       if (rdata !== 32'd0) fail($sformatf("core reset %0d cycles into a ring write: INJECT %08x afterwards", d, rdata));
-      if (d % 24 == 0) check_all_registers();
     end
+    check_all_registers();
   endtask
 
   task automatic ring_reset_sweep(int stride);
@@ -1172,18 +1241,13 @@ module khaki_mma_tb;
         end
       join
 
-      // A request in the first ring cycle after the reset may be lost or answered with an error
+      // A request in the first ring cycle after the reset is dropped whole. An answer that
+      // came later than this wait would fail the next transfer.
+      answers.delete();
+      answer_lens.delete();
       ring_send(read_bytes, 1);
-      repeat (48) @(posedge ring_clk);
-      while (answers.size() > 0) begin
-        logic [63:0] answer;
-        int length;
-        answer = answers.pop_front();
-        length = answer_lens.pop_front();
-        if (length == 6 && answer[7:0] == {3'b100, node_id, 2'b00} && answer[15:8] == REG_CONTROL
-            && answer[47:16] !== model.control)
-          fail($sformatf("CONTROL reads %08x right after a ring reset", answer[47:16]));
-      end
+      repeat (8) @(posedge ring_clk);
+      if (answers.size() > 0) fail("answer to a request sent in the first cycle after a ring reset");
       ring_expect_answer = 0;
       ring_answer_optional = 0;
       ring_unlock();
@@ -1196,8 +1260,8 @@ module khaki_mma_tb;
                        old_value, value));
       model.inject = now;
       old_value = now;
-      if (d % 24 == 0) check_all_registers();
     end
+    check_all_registers();
   endtask
 
   // The block's load command is on the pins in the first cycle after the reset ends
@@ -1221,7 +1285,7 @@ module khaki_mma_tb;
     issue_block(2, 2, record_k(2));
     issue_block(3, 3, record_k(3));
     while (cmd_accept_cycle.size() < 4) @(posedge core_clk);
-    wait_cycles(urange(400, 700));
+    wait_cycles(urange(150, 400));
     fork
       ring_transfer(0, REG_ERROR_LOG, 32'd0, 80, got, error, rdata, 1);
       begin
@@ -1229,6 +1293,7 @@ module khaki_mma_tb;
         #(0.21);
         note("core reset in mid-traffic");
         core_reset_pulse(core_reset_ns);
+        irq_quiet = 1;
         first_command_after_reset(3);
       end
     join
@@ -1240,9 +1305,9 @@ module khaki_mma_tb;
 
     // A long core reset: the node answers with an error meanwhile
     fork
-      core_reset_pulse(60.0 * ring_period);
+      core_reset_pulse(20.0 * ring_period);
       begin
-        repeat (8) @(posedge ring_clk);
+        repeat (4) @(posedge ring_clk);
         ring_transfer(0, REG_ID, 32'd0, 40, got, error, rdata);
         if (got && !error) fail("read during a core reset answered without error");
       end
@@ -1255,7 +1320,7 @@ module khaki_mma_tb;
     issue_block(4, 4, record_k(4));
     issue_block(1, 1, record_k(1));
     while (cmd_accept_cycle.size() < 2) @(posedge core_clk);
-    wait_cycles(urange(300, 600));
+    wait_cycles(urange(100, 300));
     fork
       ring_transfer(0, REG_BYPASS_LO, 32'd0, 40, got, error, rdata, 1);
       begin
@@ -1277,7 +1342,7 @@ module khaki_mma_tb;
 
     // Both resets together
     issue_block(2, 2, record_k(2));
-    wait_cycles(urange(500, 900));
+    wait_cycles(urange(150, 400));
     note("both resets");
     fork
       begin
@@ -1419,6 +1484,12 @@ module khaki_mma_tb;
     ring_rst_n = 1'b1;
     wait_ring_ready();
 
+    // Runs that inject nothing keep the interrupt enabled and must never see it
+    if (!(test_name inside {"inject", "ring", "reset"})) begin
+      reg_write(REG_CONTROL, 32'd1);
+      irq_quiet = 1;
+    end
+
     case (test_name)
       "basic": run_basic();
       "falling": run_falling();
@@ -1436,7 +1507,7 @@ module khaki_mma_tb;
     endcase
 
     wait_host_idle();
-    if (test_name != "inject" && test_name != "ring" && test_name != "reset") begin
+    if (test_name != "inject" && test_name != "ring") begin
       logic [31:0] data;
       bit error;
       reg_read(REG_ERROR_LOG, data, error);

@@ -6,8 +6,10 @@ package mma_tb_pkg;
   localparam int DEPTH = 256;
   localparam int SETS = 64;
   localparam int BLOCKS = 160;
-  localparam int RECORD_WORDS = 520;
-  localparam int HEADER_WORDS = 8;
+  localparam int ARMS = 3;
+  localparam int HEADER_WORDS = 8 + ARMS;
+  localparam int RECORD_WORDS = HEADER_WORDS + ROWS * COLS;
+  localparam int TILES = 16;
 
   localparam logic [31:0] ID_VALUE = 32'h4B4D0001;
 
@@ -48,6 +50,15 @@ package mma_tb_pkg;
     r = int'(value) % 3;
     if (r < 0) r += 3;
     return r;
+  endfunction
+
+  function automatic int tile_of(int row, int col);
+    return (row / 4) * 4 + col / 8;
+  endfunction
+
+  // Results are checked by tile row plus 3 less column, then by row
+  function automatic int drain_key(int row, int col);
+    return 64 * (4 * (row / 4) + 3 - col + 32) + row;
   endfunction
 
   // The collector's residue of a 32-bit word: (u mod 3 - s) mod 3
@@ -108,10 +119,10 @@ package mma_tb_pkg;
     logic [31:0] bypass_lo;
     logic [31:0] bypass_hi;
     logic [31:0] inject;
-    bit armed;
-    int arm_row;
-    int arm_col;
-    int arm_bit;
+    bit armed [TILES];
+    int arm_row [TILES];
+    int arm_col [TILES];
+    int arm_bit [TILES];
     bit log_valid;
     int log_row;
     int log_col;
@@ -126,7 +137,7 @@ package mma_tb_pkg;
       bypass_lo = '0;
       bypass_hi = '0;
       inject = '0;
-      armed = 0;
+      foreach (armed[t]) armed[t] = 0;
       log_valid = 0;
       log_row = 0;
       log_col = 0;
@@ -155,8 +166,10 @@ package mma_tb_pkg;
       end
     endfunction
 
-    // C = A x W over k < K, with a pending injection applied and logged
+    // C = A x W over k < K, with the pending injections applied and logged in drain order
     function void compute(int block, int act_set, int wgt_set, int k);
+      int flip_row [$];
+      int flip_col [$];
       block_k[block] = k;
       block_flip_row[block] = -1;
       block_flip_col[block] = -1;
@@ -164,6 +177,7 @@ package mma_tb_pkg;
         for (int j = 0; j < COLS; j++) begin
           int sum;
           int pe_residue;
+          int t;
           logic [31:0] value;
           sum = 0;
           pe_residue = 0;
@@ -176,16 +190,29 @@ package mma_tb_pkg;
             pe_residue = (pe_residue + residue8(a) * residue8(w)) % 3;
           end
           value = sum;
-          if (armed && arm_row == i && arm_col == j) begin
-            value[arm_bit] = ~value[arm_bit];
+          t = tile_of(i, j);
+          if (armed[t] && arm_row[t] == i && arm_col[t] == j) begin
+            value[arm_bit[t]] = ~value[arm_bit[t]];
             block_flip_row[block] = i;
             block_flip_col[block] = j;
           end
-          if (residue32(value) != pe_residue) log_mismatch(i, j);
+          if (residue32(value) != pe_residue) begin
+            flip_row.push_back(i);
+            flip_col.push_back(j);
+          end
           result[block][32*i + j] = value;
         end
       end
-      armed = 0;
+      while (flip_row.size() > 0) begin
+        int first;
+        first = 0;
+        foreach (flip_row[n])
+          if (drain_key(flip_row[n], flip_col[n]) < drain_key(flip_row[first], flip_col[first])) first = n;
+        log_mismatch(flip_row[first], flip_col[first]);
+        flip_row.delete(first);
+        flip_col.delete(first);
+      end
+      foreach (armed[t]) armed[t] = 0;
     endfunction
 
     function void log_mismatch(int row, int col);
@@ -232,10 +259,12 @@ package mma_tb_pkg;
         REG_INJECT: begin
           inject = data;
           if (data[31]) begin
-            armed = 1;
-            arm_row = int'(data[13:10]);
-            arm_col = int'(data[9:5]);
-            arm_bit = int'(data[4:0]);
+            int t;
+            t = tile_of(int'(data[13:10]), int'(data[9:5]));
+            armed[t] = 1;
+            arm_row[t] = int'(data[13:10]);
+            arm_col[t] = int'(data[9:5]);
+            arm_bit[t] = int'(data[4:0]);
           end
         end
         REG_ERROR_LOG: if (data[31]) begin
