@@ -219,7 +219,9 @@ Error injection
 
 A write to ``INJECT`` with ``arm`` set chooses a logical row, column and bit.
 The PE at that position flips that bit of its sum in the next block it
-completes, once. The logical column is mapped to a physical one through the
+completes, once. A tile keeps one pending injection, so a second arm for the
+same tile before the first has flipped replaces it; arms in different tiles
+are independent. The logical column is mapped to a physical one through the
 bypass map in force when the block completes. An arm that arrives in the
 cycle in which that PE completes a block applies to its next block. A flip changes the value by 2^b, which is never 0 mod 3, so the
 log always records the injected row and column.
@@ -302,7 +304,7 @@ idle cycle between packets. A node sends its answer once its input has been
 idle for two cycles. If a byte arrives while a node sends an answer, the byte is
 forwarded in its place and the answer is lost, so a master that breaks the rule
 above loses answers. An answer comes back within 40 ring cycles, except that of
-a held bypass write.
+a held bypass write and of a request that waits in the core behind one.
 
 Resets
 ------

@@ -534,16 +534,19 @@ bench run         covers
                   ``load_valid`` and late computes
 ``ring``          reads among packets for other nodes, each forwarded byte
                   and answer checked
-``reset``         each reset alone in mid-traffic, both together, each at
-                  every core cycle of one ring transfer, at the minimum
-                  lengths, and an access in the first cycle after each ends
+``reset``         each reset alone in mid-traffic, both together, each across
+                  one ring write (a core reset at every core cycle of the
+                  crossing and every ring cycle of the request bytes, a ring
+                  reset at every ring cycle), at the minimum lengths, and an
+                  access in the first cycle after each ends
 ``backpressure``  back-pressure on every port
 ``workload``      the sustained workload, with weight buffers released on
                   their fourth use, throughput and power activity
 ``handover``      the workload with each hand-over stretched by 8 cycles
 ================  ==========================================================
 
-The reset runs start from a random state. The workload runs print
+The ring node's unit bench also sweeps each reset over a whole ring write in
+steps of 0.95 ns, 120 phases each. The reset runs start from a random state. The workload runs print
 ``FIGURE macs_per_cycle`` and ``FIGURE macs_peak`` (512), and pass at a ratio of at
 least 0.9375. The window runs from the first to the last MAC cycle of the
 array, idle gaps included. The testbench cannot see inside the engine, so it
