@@ -598,7 +598,7 @@ module mma_sequencer_unit_tb;
       fail($sformatf("ACTIVE %0d, window %0d", active_count, start_cycle[15] - start_cycle[0] + 302));
     end
     for (int n = 1; n < 16; n++) begin
-      // the plan's 4 cycles of hand-over with the model, the specification's limit with the design's unit
+      // the specification's planned 4 cycles of hand-over with the model, the specification's limit with the design's unit
       if (start_cycle[n] - start_cycle[n-1] > (REAL_LOAD ? 271 : 260)) begin
         fail($sformatf("block %0d period %0d", n, start_cycle[n] - start_cycle[n-1]));
       end

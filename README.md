@@ -100,4 +100,4 @@ merge, Verilator, and Python 3.
 
 The first synthesis of the tile at four PE rows gave 26,047 cells, nearest
 the planned 26,000, so `ROWS` in `rtl/mma_pkg.sv` stays at 4. Three rows would
-keep 27 of the 36 PEs, an estimated 20,000 cells, further from the plan.
+keep 27 of the 36 PEs, an estimated 20,000 cells, further from the planned size.
