@@ -10,3 +10,4 @@ top_r7_trial,2026-12-24,top,placement (global-route estimate),-24.1,-76.5,-0.2,0
 top_r8,2026-12-24,top,placement (global-route estimate),-40.2,-184.8,-0.5,0,not run,7451,scan_enable tree rebuilt before the rounds (26 deep); flow -47.5; SLVT 7.8%; 18 slew misses into the grid
 top_r8_trial,2026-12-24,top,placement (global-route estimate),-41.8,-123.8,-0.5,0,not run,,four repair rounds instead of three; not kept
 top_r8_cts,2026-12-24,top,clock tree (global-route estimate),-132.1,-3213.2,0.8,not read,not run,,stock tree: insertion 846 to 906 ps at top flops (limit 595); adjacent tiles 68 ps apart; 230 hold buffers
+tile_signoff_1,2026-12-24,tile,sign-off,12.4,0.0,7.3,0,0,4321.6,SIGNOFF PASS on commit 5b660dd; DRC deck on 36 of 84 windows

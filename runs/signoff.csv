@@ -8,7 +8,7 @@ mma_tile,excepted_endpoints,0
 mma_tile,exceptions,2
 mma_tile,hold_slack_ns,0.00732
 mma_tile,period_ns,1
-mma_tile,power_mw,9.35101
+mma_tile,power_mw,9.21565
 mma_tile,setup_slack_ns,0.012411
 mma_tile,synth_cells,25934
 mma_tile,timed_endpoints,22298
