@@ -9,35 +9,34 @@ collector, a sequencer and a configuration ring node.
 
 ![The routed tile](doc/images/mma_tile_routed.png)
 
-**Status: not signed off.** A whole sign-off run of the tile passes every
-layout, timing, deck and function check except gate-level simulation, which
-failed on a testbench check at the first clock edge (since corrected, rerun
-open). The top is placed; its clock tree, routing and whole sign-off run are
-open. The table and the open items below say what stands.
+**Status: not signed off.** The tile has a SIGNOFF PASS from a whole run of
+the sign-off command (run tile_signoff_1, commit 5b660dd). The top is placed
+with timing met at the global-route estimate; its clock tree, routing and
+whole sign-off run are open, so the design as a whole is not signed off.
 
 ## Targets and results
 
-Figures of the tile come from its whole sign-off run `tile_route_3` (commit
-8f158a9 layout, `runs/tile_route_3.rst`); figures of the top from its placement
-runs, named in the last column.
+Figures of the tile come from its passing sign-off run `tile_signoff_1`
+(layout of `tile_route_3`); figures of the top from its placement and clock
+tree runs, named in the last column.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, setup | 1.0 GHz | tile +12.4 ps (sign-off); top +42.7 ps at placement, global-route estimate | tile_route_3, top_r5 |
-| hold at FF | 0 ps | tile +7.3 ps (sign-off); top not yet routed | tile_route_3 |
+| core clock, SS 0.63 V 100 C, 5% OCV, setup | 1.0 GHz | tile +12.4 ps (sign-off); top +13.4 ps at placement, global-route estimate | tile_signoff_1, top_r9 |
+| hold at FF | 0 ps | tile +7.3 ps (sign-off); top not yet routed | tile_signoff_1 |
 | throughput, K = 256, weights used 4 times | 480 of 512 MACs a cycle | 495.5 (block period 262) | bench run workload |
 | same, hand-over stretched by 8 cycles | 480 | 482.8 | bench run handover |
-| tile cells | 26,000 planned, 52,000 locked | 25,934 synthesized, 27,879 placed | tile_route_3 |
+| tile cells | 26,000 planned, 52,000 locked | 25,934 synthesized, 27,879 placed | tile_signoff_1 |
 | top cells of its own | 17,000 planned, 34,000 locked | about 32,000 synthesized | top_r8 |
-| tile utilization, outline | 58%, about 1.6:1 | 60.2% routed, 110.2 x 69.1 um (1.59:1) | tile_route_3 |
+| tile utilization, outline | 58%, about 1.6:1 | 60.2% routed, 110.2 x 69.1 um (1.59:1) | tile_signoff_1 |
 | top utilization, channels | 53%, at most 10 um | 53.6%, 8.0 to 8.1 um | top_r8 |
-| SLVT share | at most 35% a level | tile 0.7%, top 7.8% | tile_route_3, top_r8 |
-| insertion delay, core_clk port to any flop | at most 595 ps | tile alone 178 to 188 ps; top with the stock tree 846 to 906 ps, **missed** | tile_route_3, top_r8_cts |
-| clock skew | at most 100 ps | tile 13 ps | tile_route_3 |
-| port registers against the mean arrival | 30 ps | tile 7.3 ps | tile_route_3 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.16% (VDD), 0.14% (VSS) | tile_route_3 |
-| tile DRC, LVS, routing | clean | clean (the deck ran on 36 of 84 windows) | tile_route_3 |
-| power, workload at TT | | tile 9.35 mW | tile_route_3 |
+| SLVT share | at most 35% a level | tile 0.7%, top 7.8% | tile_signoff_1, top_r8 |
+| insertion delay, core_clk port to any flop | at most 595 ps | tile alone 168 ps mean at sign-off (CTS reported 178 to 188 ps); top with the stock tree 846 to 906 ps, **missed** | tile_signoff_1, top_r8_cts |
+| clock skew | at most 100 ps | tile 13 ps | tile_signoff_1 |
+| port registers against the mean arrival | 30 ps | tile 7.3 ps | tile_signoff_1 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.16% (VDD), 0.14% (VSS) | tile_signoff_1 |
+| tile DRC, LVS, routing | clean | clean (the deck ran on 36 of 84 windows) | tile_signoff_1 |
+| power, workload at TT | | tile 9.35 mW | tile_signoff_1 |
 
 Every figure names the run that produced it; the records are in `runs/`, with
 the table of runs in `runs/runs.csv` and the tile's recorded sign-off figures
@@ -50,13 +49,10 @@ in `runs/signoff.csv`.
   (`runs/top_r5_cts.rst`). The top is not yet routed, so no GDS, IR drop,
   deck result, flat timing across the hierarchy or whole sign-off run exists
   for it.
-- The tile's gate-level simulation is to be rerun after the testbench
-  correction, and the tile's whole run repeated on the final RTL.
-- The testbench's twelve runs take about 46 s together in the simulator, above
-  the 40 s that keeps gate-level simulation and mutants quick.
-- Mutant survivors at the top (bypass of one column in one tile, one residue
-  bit of the column feeder, injection into one tile, a re-triggered ring
-  request) are being answered with better tests. RTL freeze is not declared.
+- The tile's whole run is to be repeated on the final testbench, which has
+  gained the case of R14 since.
+- Mutant survivors that no port-level test reaches are listed in
+  `runs/top_function_1.rst` with their reasons. RTL freeze is not declared.
 
 ## Using the repository
 
