@@ -167,9 +167,10 @@ top-level testbench chosen with ``+test=NAME``.
      - high
      - The spare's clock gate, and any other gate in front of control flops,
        is forced open while the tile's reset is asserted.
-     - tile unit bench (a random start with stale spare valids and a reset
-       in mid-block); the top-level case, a mid-drain reset followed by
-       enabling the same spare again, is not yet in the bench
+     - bench run ``reset`` (a core reset at three points of the drain, then
+       the same spares enabled again), which shows the fault only from a
+       random start, as the sign-off's gate-level runs make it; the tile
+       unit bench from a random start with stale spare valids
    * - R15
      - The master sends a read to one node and, before its answer, a packet
        for another. The first node's answer becomes ready while the second

@@ -537,8 +537,9 @@ bench run         covers
 ``reset``         each reset alone in mid-traffic, both together, each across
                   one ring write (a core reset at every core cycle of the
                   crossing and every ring cycle of the request bytes, a ring
-                  reset at every ring cycle), at the minimum lengths, and an
-                  access in the first cycle after each ends
+                  reset at every ring cycle), at the minimum lengths, an
+                  access in the first cycle after each ends, and a core
+                  reset in mid-drain with the same spares enabled again
 ``backpressure``  back-pressure on every port
 ``workload``      the sustained workload, with weight buffers released on
                   their fourth use, throughput and power activity
@@ -546,7 +547,8 @@ bench run         covers
 ================  ==========================================================
 
 The ring node's unit bench also sweeps each reset over a whole ring write in
-steps of 0.95 ns, 120 phases each. The reset runs start from a random state. The workload runs print
+steps of 0.95 ns, 120 phases each. The testbench's runs start from zeros in the simulator, and the sign-off's
+gate-level runs repeat every run from three random starts and from all ones. The workload runs print
 ``FIGURE macs_per_cycle`` and ``FIGURE macs_peak`` (512), and pass at a ratio of at
 least 0.9375. The window runs from the first to the last MAC cycle of the
 array, idle gaps included. The testbench cannot see inside the engine, so it

@@ -543,6 +543,14 @@ def build_cases():
         Record(64, seeds.next(), seeds.next()),
     ]
 
+    # Core reset while spares drain: the block in the drain, the one behind it, and the
+    # block after the reset, all with the same spares enabled
+    spare_seeds = SeedSource(0x72313473)
+    spares = bypass_map({0: 3, 5: 7, 15: 0})
+    for k in (64, 16, 40):
+        cases['reset'].append(Record(k, spare_seeds.next(), spare_seeds.next(), irq_enable=True,
+                                     bypass=spares))
+
     backpressure = []
     for k in (256, 1, 64, 17, 2, 128, 33, 255):
         backpressure.append(Record(k, seeds.next(), seeds.next()))

@@ -229,6 +229,9 @@ module khaki_mma_tb;
   int blocks_checked = 0;
   longint cmd_accept_cycle [$];
   longint unload_done_cycle [$];
+  longint load_done_cycle = 0;
+  longint unload_start_cycle = 0;
+  longint unload_beats_seen = 0;
 
   // Port behaviour
   int cmd_rate = 100;
@@ -294,6 +297,7 @@ module khaki_mma_tb;
         void'(beat_first.pop_front());
         void'(stall_enable.pop_front());
         load_stall_count = 0;
+        if (beat_queue.size() == 0) load_done_cycle = core_cycle;
       end else begin
         fail("load beat taken that the host never offered");
       end
@@ -338,6 +342,8 @@ module khaki_mma_tb;
     end
     block = unload_expect[0];
     column = unload_beat % 32;
+    if (unload_beat == 0) unload_start_cycle = core_cycle;
+    unload_beats_seen++;
     for (int q = 0; q < 8; q++) begin
       logic [31:0] expected;
       row = 8 * (unload_beat / 32) + q;
@@ -1373,11 +1379,94 @@ module khaki_mma_tb;
     reg_check(REG_BYPASS_LO);
     reg_check(REG_BYPASS_HI);
 
+    reset_in_spare_drain();
+
     // Traffic after all of it
     sync_config(32'd0, 32'd0, 32'd0);
     issue_block(4, 4, record_k(4));
     issue_block(3, 3, record_k(3));
     wait_host_idle();
+  endtask
+
+  // Every register at its reset value, STATUS and ACTIVE included. ID is read first, by
+  // wait_ring_ready.
+  task automatic check_reset_values();
+    for (int address = 1; address <= 7; address++) begin
+      logic [31:0] data;
+      bit error;
+      reg_read(8'(address), data, error);
+      if (error || data !== 32'd0)
+        fail($sformatf("register %02x reads %08x (error %b) after a core reset", address, data, error));
+    end
+  endtask
+
+  task automatic spare_block(int r, int side, int slot);
+    issue_load(side[0], 1, 0, (record_k(r) + 1) / 2, r, side[0], 1, 0, record_k(r), r);
+    issue_compute(side[0], side[0], record_k(r), slot, 1, 1, r, r);
+    issue_unload(slot);
+  endtask
+
+  // Core resets while blocks drain through enabled spares, then the same spares enabled
+  // again for a new block. Record 5 runs once without a reset to find, at the ports, how long its
+  // unload starts after its last load beat. Two resets fall that many cycles before its
+  // unload would start, and a third falls just after it starts, while record 6 drains.
+  task automatic reset_in_spare_drain();
+    int drain_delay;
+    int lead [2] = '{50, 18};
+
+    irq_quiet = 1;
+    sync_config(32'd1, record_word(5, 3), record_word(5, 4));
+    spare_block(5, 0, 3);
+    wait_host_idle();
+    drain_delay = int'(unload_start_cycle - load_done_cycle);
+    note($sformatf("K %0d block with spares: unload starts %0d cycles after its last load beat",
+                   record_k(5), drain_delay));
+
+    for (int n = 0; n < 3; n++) begin
+      longint beats;
+      longint reset_cycle;
+
+      // Block in the drain
+      sync_config(32'd1, record_word(5, 3), record_word(5, 4));
+      beats = unload_beats_seen;
+      spare_block(5, 0, 3);
+      if (n < 2) begin
+        while (beat_queue.size() > 0) @(posedge core_clk);
+        while (core_cycle < load_done_cycle + drain_delay - lead[n]) @(posedge core_clk);
+        if (unload_beats_seen != beats) fail("spare drain reset came after the unload had started");
+        note($sformatf("core reset %0d cycles before the unload of a K %0d block would start", lead[n],
+                       record_k(5)));
+      end else begin
+        spare_block(6, 1, 4);
+        while (unload_beats_seen == beats) @(posedge core_clk);
+        wait_cycles(4);
+        note($sformatf("core reset 4 cycles into the unload of a K %0d block, with a K %0d block behind it",
+                       record_k(5), record_k(6)));
+      end
+      #(0.21);
+      core_reset_pulse(core_reset_ns);
+      reset_cycle = core_cycle;
+
+      // Load on the pins at once, registers checked while it runs, then the same map again
+      issue_load(0, 1, 0, (record_k(7) + 1) / 2, 7, 0, 1, 0, record_k(7), 7);
+      first_cmd_pending = 1;
+      cmd_valid = 1'b1;
+      cmd_data = cmd_queue[0];
+      wait_ring_ready();
+      check_reset_values();
+      sync_config(32'd1, record_word(7, 3), record_word(7, 4));
+      beats = unload_beats_seen;
+      issue_compute(0, 0, record_k(7), 3, 1, 1, 7, 7);
+      issue_unload(3);
+      wait_host_idle();
+
+      // A stale slot would show as a wrong or extra beat, or in the log
+      reg_check(REG_ERROR_LOG);
+      if (unload_beats_seen - beats != 64)
+        fail($sformatf("%0d unload beats for one block after a spare drain reset", unload_beats_seen - beats));
+      if (irq_fault !== 1'b0) fail("irq_fault after a spare drain reset");
+      note($sformatf("block after the reset checked, %0d cycles after the reset ended", core_cycle - reset_cycle));
+    end
   endtask
 
   task automatic run_backpressure();
@@ -1476,8 +1565,11 @@ module khaki_mma_tb;
     load_case(case_name);
     check_mirror();
 
-    // Both resets from time zero, released apart
+    // Both resets from time zero, released apart. From a random start the tiles' reset
+    // copies hold random values until the first edge, so assertions wait for the release.
+    $assertoff;
     #(core_reset_ns + 3.3);
+    $asserton;
     core_rst_n = 1'b1;
     core_release_cycle = core_cycle;
     #(ring_period * 1.7);
