@@ -15,6 +15,9 @@ layout = LAYOUT_TOOL_OPTIONS=tools/layout_options.tcl laypnr -threads 8 -no_spla
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
+# $(call simulate_gates,FILE_LIST,TOP,SEED): a netlist with the kit's cell models, without delays
+simulate_gates = poppy sim -f $(1) --top $(2) --seed $(3) -nospecify
+
 # Equivalence of a placed netlist with its RTL
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with everything in in/. The reference and the netlist
