@@ -152,6 +152,7 @@ signoff-tile: tile
 	signoff run signoff/mma_tile.toml -j 8 --out build/signoff/mma_tile
 
 signoff-top: signoff-tile top-final
+	python3 scripts/power_sources.py build/top/power_sources.csv > signoff/khaki_mma.sources.toml
 	signoff run signoff/khaki_mma.toml -j 8 --out build/signoff/khaki_mma
 
 checks: tile top-final

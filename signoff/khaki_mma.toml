@@ -1,4 +1,5 @@
-include = "signoff/khaki_mma.limits.toml"
+include = ["signoff/khaki_mma.limits.toml", "signoff/khaki_mma.sources.toml"]
+patience = 3
 design = "designs/khaki_mma.json"
 
 [vars]
