@@ -9,6 +9,11 @@ set_wire_rc -clock -layer [env_or CLK_LAYER $clock_wire_layer]
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
+# The port budgets take the register nearest the mean arrival, so the
+# constraints are read again once the wires are priced.
+read_constraints func
+estimate_parasitics -global_routing
+
 # top flops and SRAMs at SS
 set flop_pins {}
 set sram_pins {}

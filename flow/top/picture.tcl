@@ -15,7 +15,13 @@ proc draw_picture {} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible $::env(PICTURE_GRID)
+  set wires $::env(PICTURE_GRID)
+  if {[info exists ::env(PICTURE_WIRES)]} {
+    set wires $::env(PICTURE_WIRES)
+  }
+  gui::set_display_controls "Shape Types/Routing/*" visible $wires
+  gui::set_display_controls "Nets/Signal" visible $wires
+  gui::set_display_controls "Nets/Clock" visible $wires
   gui::set_display_controls "Nets/Power" visible $::env(PICTURE_GRID)
   gui::set_display_controls "Nets/Ground" visible $::env(PICTURE_GRID)
   gui::set_display_controls "Misc/Instances/Names" visible true

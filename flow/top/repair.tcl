@@ -11,6 +11,10 @@ report_worst_slack -max -digits 1
 repair_tie_fanout -separation $tie_separation TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation $tie_separation TIEHIx1_ASAP7_75t_L/H
 
+# Every switching port gets a buffer of its own, so that the outside sees
+# one known load and the port's wire does not run into the logic.
+buffer_ports -inputs -outputs
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Buffers on nets that cross the tile grid land inside it, where no row is.

@@ -13,7 +13,7 @@ set netlist      [env_or TOP_NETLIST $build_dir/1_synth/khaki_mma.v]
 set sdc_file     [env_or TOP_SDC constraints/khaki_mma.sdc]
 set tile_views   [env_or TILE_VIEWS build/tile/views]
 set tile_lef     [env_or TILE_LEF $tile_views/mma_tile.lef]
-set threads      8
+set threads      [env_or LAYOUT_THREADS 8]
 
 # technology and cells
 set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -42,13 +42,15 @@ proc corner_libraries {process} {
   lappend libs $lib_dir/asap7sc7p5t_INVBUF_RVT_${process}_nldm_220122.lib.gz
   return $libs
 }
-set corners {ss ff}
+set corners {ss tt ff}
 dict set liberty ss [corner_libraries SS]
+dict set liberty tt [corner_libraries TT]
 dict set liberty ff [corner_libraries FF]
 
-# The SRAMs have a typical view only, so both corners read it.
+# The SRAMs have a typical view only, so every corner reads it.
 set sram_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x256.lib]
 dict set tile_lib ss [env_or TILE_LIB_SS $tile_views/mma_tile_ss.lib]
+dict set tile_lib tt [env_or TILE_LIB_TT $tile_views/mma_tile_tt.lib]
 dict set tile_lib ff [env_or TILE_LIB_FF $tile_views/mma_tile_ff.lib]
 
 # timing, with on-chip variation and the SRAM derate in the SDC
@@ -128,6 +130,25 @@ set repair_rounds  3
 
 # clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
+set clock_half_buffer  BUFx24_ASAP7_75t_L
+set clock_node_buffer  BUFx16f_ASAP7_75t_L
+set clock_leaf_buffer  BUFx12f_ASAP7_75t_L
+set clock_tap_buffer   BUFx16f_ASAP7_75t_L
+# distance of the south trunk's turn from the middle, in um
+set clock_south_turn   165.0
+set clock_repeater     BUFx12f_ASAP7_75t_L
+set clock_repeater_spacing 90.0
+set clock_gate_cell    ICGx4_ASAP7_75t_L
+set clock_pad_buffer   BUFx4_ASAP7_75t_L
+set clock_pad_delay    24.0
+# stages ahead of each tap, by half, side and kind
+set clock_tap_delay    {north,east,registers 3 north,middle,gates 1 north,middle,registers 5
+  south,middle,registers 7 south,east,registers 2 south,west,gates 1}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer  M5
-set hold_margin       5
+set hold_margin       15
+
+# routing and extraction
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $platform_dir/rcx_patterns.rules

@@ -13,6 +13,8 @@ TOP_VIEW_STAMP := $(TOP_BUILD)/tile_views.sha256
 $(shell mkdir -p $(TOP_BUILD) && sha256sum $(TOP_TILE_VIEWS) > $(TOP_VIEW_STAMP).new 2>/dev/null; \
 	if cmp -s $(TOP_VIEW_STAMP).new $(TOP_VIEW_STAMP); then rm $(TOP_VIEW_STAMP).new; \
 	else mv $(TOP_VIEW_STAMP).new $(TOP_VIEW_STAMP); fi)
+TOP_SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
 TOP_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 
@@ -20,9 +22,9 @@ TOP_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
 top_layout = TOP_BUILD_DIR=$(TOP_BUILD) $(call layout,$(1),$(2))
 
 .PHONY: top top-synth top-floorplan top-pdn top-scan-swap top-place top-scan-stitch top-cts \
-	top-repair top-detail-place top-report top-image
+	top-repair top-detail-place top-report top-image top-route top-final top-gds top-views
 
-top: top-detail-place top-report top-image
+top: top-final top-views top-report top-image
 
 # Synthesis, with mma_tile a box that its Liberty times once it exists. The
 # units keep their hierarchy, so the floorplan finds their cells by name.
@@ -72,8 +74,8 @@ top-report: $(TOP_BUILD)/report.log
 $(TOP_BUILD)/report.log: $(TOP_BUILD)/3_6_detail_place.odb flow/top/report.tcl $(TOP_SETUP)
 	$(call top_layout,flow/top/report.tcl,$@)
 
-# Layout picture
-top-image: doc/images/khaki_mma_placed.png
+# Layout pictures
+top-image: doc/images/khaki_mma_placed.png doc/images/khaki_mma_routed.png
 
 doc/images/khaki_mma_placed.png: $(TOP_BUILD)/3_6_detail_place.odb flow/top/picture.tcl
 	mkdir -p $(@D)
@@ -89,3 +91,43 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_6_detail_place.odb flow/top/cts.tcl $(TOP
 
 $(TOP_BUILD)/clock_report.log: $(TOP_BUILD)/4_cts.odb flow/top/clock_report.tcl $(TOP_SETUP)
 	$(call top_layout,flow/top/clock_report.tcl,$@)
+
+# Routing
+top-route: $(TOP_BUILD)/5_2_route.odb
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_cts.odb flow/top/route.tcl $(TOP_SETUP)
+	$(call top_layout,flow/top/route.tcl,$(TOP_BUILD)/5_route.log)
+
+# Final database, netlist, parasitics and GDS. The platform ships no layout
+# for its SRAMs, so they keep their abstracts in the GDS. The tile's GDS is
+# read as it stands, since the top never starts the tile's stages. The
+# hand-off takes the views too.
+top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds top-views
+top-gds: $(TOP_BUILD)/6_final.gds
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb flow/top/final.tcl $(TOP_SETUP)
+	$(call top_layout,flow/top/final.tcl,$(TOP_BUILD)/6_final.log)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb flow/top/gds.py
+	klayout -zz -r flow/top/gds.py -rd routed=$(TOP_BUILD)/6_final.def -rd out=$@ \
+		-rd tech=$(ASAP7)/KLayout/asap7.lyt \
+		-rd lefs="$(ASAP7_LEFS) $(TOP_SRAM_LEFS) $(CURDIR)/build/tile/views/mma_tile.lef" \
+		-rd cells="$(ASAP7_GDS) $(CURDIR)/build/tile/6_final.gds" -rd abstract="fakeram*" \
+		> $(TOP_BUILD)/gds.log 2>&1
+
+doc/images/khaki_mma_routed.png: $(TOP_BUILD)/6_final.odb flow/top/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(CURDIR)/$(TOP_BUILD)/6_final.def PICTURE_FILE=$(CURDIR)/$@ \
+		PICTURE_GRID=false PICTURE_WIRES=true PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/picture_routed.log 2>&1
+
+# Views for chip integration: abstract, and Liberty and SPEF a corner, each
+# corner in a session of its own
+TOP_CORNERS := ss tt ff
+top-views: $(TOP_BUILD)/views/khaki_mma.lef $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/khaki_mma_$(corner).lib)
+
+$(TOP_BUILD)/views/khaki_mma.lef: $(TOP_BUILD)/6_final.odb flow/top/abstract.tcl $(TOP_SETUP)
+	$(call top_layout,flow/top/abstract.tcl,$(TOP_BUILD)/abstract.log)
+
+$(TOP_BUILD)/views/khaki_mma_%.lib: $(TOP_BUILD)/6_final.odb flow/top/views.tcl flow/top/settings.tcl $(TOP_SDC)
+	VIEW_CORNER=$* $(call top_layout,flow/top/views.tcl,$(TOP_BUILD)/views_$*.log)

@@ -1,0 +1,25 @@
+# Final database, routed netlist and parasitics of khaki_mma
+
+source [file dirname [info script]]/setup.tcl
+read_db $build_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints func
+
+# Written ahead of the extraction, which drops the router's patches
+save_stage 6_final
+write_verilog $build_dir/6_final.v
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+
+# The port budgets take the register nearest the mean arrival, so the
+# constraints are read again on the extracted wires.
+read_constraints func
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_clock_skew -setup
+report_checks -path_delay min -corner ff -group_path_count 10 -format end
+report_checks -path_delay max -corner ss -group_path_count 10 -format end
