@@ -40,8 +40,8 @@ last column (records in `runs/`).
 | top utilization, channels | 53%, at most 10 um | 53.6%, 8.0 to 8.1 um | top_r9 |
 | SLVT share | at most 35% a level | tile 0.7%, top 7.3% | top_checks_1 |
 | port registers against the mean arrival | 30 ps tile | tile 7.3 ps | tile_signoff_1 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.16% (VDD), 0.14% (VSS); top not yet read | tile_signoff_1 |
-| DRC, LVS, routing | clean | tile clean (deck on 36 of 84 windows); top router clean, decks not yet read | tile_signoff_1, top_r9_route2 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.16% (VDD), 0.14% (VSS); top 1.50% (VDD), 1.05% (VSS), an estimate on the SRAMs' stated power | tile_signoff_1, top_signoff_1 |
+| DRC, LVS, routing | clean | tile clean (deck on 36 of 84 windows); top LVS clean, router clean | tile_signoff_1, top_signoff_1, top_r9_route2 |
 | power, workload at TT | | tile 9.2 mW | tile_signoff_1 |
 | scan shift through every chain | pass | pass, 13 chains at the top, 2 in the tile | top_checks_1 |
 
@@ -59,8 +59,11 @@ Each stands in `signoff/pending` with its figure.
   between the clock tree's two halves; the south half's turned wire is to be
   lengthened by the difference (runs/top_checks_1.rst). Every hop across the
   seam holds with 92 ps.
-- The whole sign-off run of the top on its final build has not run; the
-  whole run on the first routed build is recorded in runs/top_signoff_1.rst.
+- The whole sign-off run of the top on its final build has not run. The
+  whole run on the first routed build (runs/top_signoff_1.rst) passes bench,
+  coverage, mutants, gate-level simulation, crossings, LVS and IR drop, and
+  fails structure (since answered), electrical and hold (both better on the
+  final build). IR drop on VDD sits exactly at the top's 1.5% share.
 - The tile's whole run predates the testbench's case for review finding R14
   (commit b56581a); it is to be repeated with the top's.
 - The SRAMs have no GDS in the kit, so the top's GDS holds their abstracts
