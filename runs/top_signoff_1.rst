@@ -20,7 +20,9 @@ IR drop::
    PASS  ir           2 of 2 items passed      (VDD 1.50%, VSS 1.05% at the 550 and 540 feed points)
    PASS  lvs          7 of 7 items passed      (SRAMs as their LEF pins; the tile traced to its pins)
 
-Three checks fail on this build::
+When this record was written, the run had not yet reported its routing,
+DRC, clocks, sdc, constrained and exceptions checks, so none of those is
+judged here. Three checks fail on this build::
 
    FAIL  structure    fail unread_input: 23 unread inputs not listed ...: cmd_data[0], ...
    FAIL  electrical   fail slew/func/SS: 5 pins over; worst rebuffer8087/A 0.3416 ns (at most 0.32), clk_north/A 0.3394 ns
