@@ -20,21 +20,24 @@ IR drop::
    PASS  ir           2 of 2 items passed      (VDD 1.50%, VSS 1.05% at the 550 and 540 feed points)
    PASS  lvs          7 of 7 items passed      (SRAMs as their LEF pins; the tile traced to its pins)
 
-When this record was written, the run had not yet reported its routing,
-DRC, clocks, sdc, constrained and exceptions checks, so none of those is
-judged here. Three checks fail on this build::
+The constraint checks (sdc, constrained, exceptions) and macros pass too.
+When this record was written, the run had not yet reported its routing and
+DRC checks, so neither is judged here. Four checks fail on this build::
 
    FAIL  structure    fail unread_input: 23 unread inputs not listed ...: cmd_data[0], ...
    FAIL  electrical   fail slew/func/SS: 5 pins over; worst rebuffer8087/A 0.3416 ns (at most 0.32), clk_north/A 0.3394 ns
                       fail port_buffers: 39 ports meet logic with no buffer or pad between
    FAIL  slack        fail hold/func/FF: -0.033846 ns, g_unit_reset[4].u_unit_reset.rst_out_n to u_row_feeder.skew_first[8]; 175 of 27555 endpoints miss
+   FAIL  clocks       fail port_skew/func/SS/core_clk: 0.058413 ns (at most 0.05), u_load.port_data[242]/CLK at 0.4469, mean 0.5053; 333 of 1178 port registers over
 
 The unread inputs are bits 22 to 0 of the command word, which no command
 uses; they are now listed with that reason. The final build of top_r9_route2
 buffers every port and repairs hold at TT too, and its subset run passes
 electrical and misses hold at FF by 1.5 ps on five command inputs, so the
 electrical and the larger hold misses here belong to the first build only.
-Setup passes at every corner (+18.7 ps at SS on this build).
+Setup passes at every corner (+18.7 ps at SS on this build). The load
+port's registers in the south-west corner are clocked up to 58 ps before
+the mean arrival, against 50 ps; their register tap needs one more stage.
 
 IR drop on VDD reads exactly the top's share of 1.5%, worst away from the
 feeds, with each tile counted at the 9.2 mW of its own run and the SRAMs at
