@@ -21,8 +21,9 @@ IR drop::
    PASS  lvs          7 of 7 items passed      (SRAMs as their LEF pins; the tile traced to its pins)
 
 The constraint checks (sdc, constrained, exceptions) and macros pass too.
-When this record was written, the run had not yet reported its routing and
-DRC checks, so neither is judged here. Four checks fail on this build::
+The routing check passes (no marker, open or short). When this record was
+written, the run had not yet reported its DRC check, so that is not judged
+here. Four checks fail on this build::
 
    FAIL  structure    fail unread_input: 23 unread inputs not listed ...: cmd_data[0], ...
    FAIL  electrical   fail slew/func/SS: 5 pins over; worst rebuffer8087/A 0.3416 ns (at most 0.32), clk_north/A 0.3394 ns
