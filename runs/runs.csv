@@ -17,4 +17,4 @@ top_r9_ndr_trial,2026-12-24,top,final (flow extraction),-22.0,-139.7,-43.1,0,0,,
 top_r9_route,2026-12-24,top,sign-off subset (slack electrical clocks),18.7,0,-33.8,0,0,8307,"first routed top, repaired at SS and FF: hold fails at TT and FF from u_unit_reset into the row feeder; 5 slew pins; 39 ports without buffer; load port registers 58 ps from the mean"
 top_r9_route2,2026-12-24,top,sign-off subset (slack electrical clocks),39.0,0,-1.5,0,0,,"three corners in every repair and buffers on all ports: electrical passes; hold -1.5 ps at FF on 5 command inputs; top flops to 604 ps and adjacent tiles 33.7 ps at the estimate; clocks not finished"
 top_checks_1,2026-12-24,top,own checks on the first routed top,60.1,0.0,22.2,0,not run,,flat: loop +60.1 ps all 16; hop hold +22.2 ps FF; arrival spread 38.9 ps (20 planned); insertion 556.7 ps; skew 107.5 ps (limit 100)
-top_signoff_1,2026-12-24,top,sign-off (first routed build),18.7,0,-33.8,0,see record,,whole run: bench coverage mutants gatesim crossings lvs ir pass; structure (unread cmd bits) electrical (slew 341.6 ps port buffers) slack (hold FF) clocks (load port registers 58.4 ps) fail; IR VDD 1.50%
+top_signoff_1,2026-12-24,top,sign-off (first routed build),18.7,0,-33.8,0,see record,,whole run: bench coverage mutants gatesim crossings lvs ir pass; structure (unread cmd bits) electrical (slew 341.6 ps port buffers) slack (hold FF) clocks (load port registers 58.4 ps) record (no top row) fail; drc routing levels goals pass; IR VDD 1.50%

@@ -21,9 +21,15 @@ IR drop::
    PASS  lvs          7 of 7 items passed      (SRAMs as their LEF pins; the tile traced to its pins)
 
 The constraint checks (sdc, constrained, exceptions) and macros pass too.
-The routing check passes (no marker, open or short). When this record was
-written, the run had not yet reported its DRC check, so that is not judged
-here. Four checks fail on this build::
+The routing check passes (no marker, open or short), DRC passes on the 548
+of the die's 2,736 windows that its deck drew (the SRAMs as black boxes),
+levels passes on the tile's own passing run, and the throughput goal passes.
+The run ended in::
+
+   SIGNOFF FAIL khaki_mma (not signed off): 24 passed; failed: structure, slack, clocks, electrical, record
+
+Record failed only because runs/signoff.csv had no row for the top yet (the
+run was not made with --record). The other four failures::
 
    FAIL  structure    fail unread_input: 23 unread inputs not listed ...: cmd_data[0], ...
    FAIL  electrical   fail slew/func/SS: 5 pins over; worst rebuffer8087/A 0.3416 ns (at most 0.32), clk_north/A 0.3394 ns

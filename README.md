@@ -41,7 +41,7 @@ last column (records in `runs/`).
 | SLVT share | at most 35% a level | tile 0.7%, top 7.3% | top_checks_1 |
 | port registers against the mean arrival | 30 ps tile | tile 7.3 ps | tile_signoff_1 |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.16% (VDD), 0.14% (VSS); top 1.50% (VDD), 1.05% (VSS), an estimate on the SRAMs' stated power | tile_signoff_1, top_signoff_1 |
-| DRC, LVS, routing | clean | tile clean (deck on 36 of 84 windows); top LVS clean, router clean | tile_signoff_1, top_signoff_1, top_r9_route2 |
+| DRC, LVS, routing | clean | tile clean (deck on 36 of 84 windows); top clean (deck on 548 of 2,736 windows) | tile_signoff_1, top_signoff_1, top_r9_route2 |
 | power, workload at TT | | tile 9.2 mW | tile_signoff_1 |
 | scan shift through every chain | pass | pass, 13 chains at the top, 2 in the tile | top_checks_1 |
 
@@ -60,10 +60,11 @@ Each stands in `signoff/pending` with its figure.
   lengthened by the difference (runs/top_checks_1.rst). Every hop across the
   seam holds with 92 ps.
 - The whole sign-off run of the top on its final build has not run. The
-  whole run on the first routed build (runs/top_signoff_1.rst) passes bench,
-  coverage, mutants, gate-level simulation, crossings, LVS and IR drop, and
-  fails structure (since answered), electrical and hold (both better on the
-  final build). IR drop on VDD sits exactly at the top's 1.5% share.
+  whole run on the first routed build (runs/top_signoff_1.rst) passes 24
+  checks, DRC, LVS, routing, IR drop, coverage, mutants and gate-level
+  simulation among them, and fails structure (since answered), electrical
+  and hold (both better on the final build), the load port's register
+  spread (58.4 ps against 50) and record (no top row yet). IR drop on VDD sits exactly at the top's 1.5% share.
 - The tile's whole run predates the testbench's case for review finding R14
   (commit b56581a); it is to be repeated with the top's.
 - The SRAMs have no GDS in the kit, so the top's GDS holds their abstracts
