@@ -88,3 +88,9 @@ load_ff = 10.0
 figure = "mac_utilization"
 value = "bench_macs_per_cycle / bench_macs_peak"
 min = 0.9375
+
+# outline at the specification's 53% utilization (about 580 x 470 um), with 1%
+# for row and site snapping; fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 275000

@@ -21,3 +21,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at the specification's 58% utilization (about 110 x 69 um, 1.6:1),
+# with 1% for row and site snapping; fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7700
