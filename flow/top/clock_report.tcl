@@ -5,7 +5,6 @@ source [file dirname [info script]]/setup.tcl
 read_db $build_dir/[env_or CLOCK_STAGE 4_cts].odb
 set ::clock_tree_built 1
 read_constraints func
-set_wire_rc -clock -layer [env_or CLK_LAYER $clock_wire_layer]
 global_route -allow_congestion
 estimate_parasitics -global_routing
 

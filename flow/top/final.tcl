@@ -1,7 +1,7 @@
 # Final database, routed netlist and parasitics of khaki_mma
 
 source [file dirname [info script]]/setup.tcl
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints func
 

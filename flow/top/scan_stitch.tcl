@@ -1,7 +1,7 @@
-# Scan chains of khaki_mma's own flops, stitched by location
+# Scan chains of khaki_mma's own flops, stitched by location and clock tap
 
 source [file dirname [info script]]/setup.tcl
-read_db $build_dir/3_3_place_gp.odb
+read_db $build_dir/3_4_gate_clones.odb
 read_constraints
 
 set db    [ord::get_db]
@@ -116,6 +116,66 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The flops of one clock tap follow each other in the chain, where the first
+# of them would come in location order, and within a tap those of one clock
+# gate, because a link between two trees shares only the clock path above
+# both and needed a hold buffer. The
+# clock stage puts a feeder's gates on taps by lane group, and other flops on
+# taps by half of the die, by side of the grid and by whether they serve a
+# port.
+set grid_x0 1e12
+set grid_x1 -1e12
+set grid_y0 1e12
+set grid_y1 -1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mma_tile"} {
+    set box [$inst getBBox]
+    set grid_x0 [expr {min($grid_x0, [$box xMin])}]
+    set grid_x1 [expr {max($grid_x1, [$box xMax])}]
+    set grid_y0 [expr {min($grid_y0, [$box yMin])}]
+    set grid_y1 [expr {max($grid_y1, [$box yMax])}]
+  }
+}
+set grid_middle_y [expr {($grid_y0 + $grid_y1) / 2}]
+set port_registers [port_registers]
+
+proc clock_tap_of {inst x y} {
+  global grid_x0 grid_x1 grid_middle_y lanes_per_clock_group
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set feeder [lindex [split [$inst getName] .] 0]
+      return $feeder,[expr {[lane_of [$inst getName]] / $lanes_per_clock_group}]
+    }
+  }
+  set half [expr {$y > $grid_middle_y ? "north" : "south"}]
+  set side [expr {$x < $grid_x0 ? "west" : ($x > $grid_x1 ? "east" : "middle")}]
+  if {[dict exists $::port_registers [string map {\\ {}} [$inst getName]]]} {
+    return $half,$side,ports
+  }
+  return $half,$side
+}
+
+proc tap_order {flops} {
+  set keyed {}
+  set position 0
+  foreach flop $flops {
+    set tap [clock_tap_of {*}$flop]
+    set clock [[[lindex $flop 0] findITerm CLK] getNet]
+    if {![info exists first($tap)]} {
+      set first($tap) $position
+    }
+    if {![info exists first($clock)]} {
+      set first($clock) $position
+    }
+    lappend keyed [list $first($tap) $first($clock) $position $flop]
+    incr position
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap item $keyed {lindex $item 3}]
+}
+
 # Core flops part into vertical slices of equal count, one chain each,
 # from west to east.
 set chains {}
@@ -125,9 +185,9 @@ set slices [llength $top_chains]
 for {set k 0} {$k < $slices} {incr k} {
   set first [expr {$k * $count / $slices}]
   set last  [expr {($k + 1) * $count / $slices - 1}]
-  lappend chains [lindex $top_chains $k] [loop_order [lrange $by_x $first $last]]
+  lappend chains [lindex $top_chains $k] [tap_order [loop_order [lrange $by_x $first $last]]]
 }
-lappend chains $ring_chain [loop_order $ring_flops]
+lappend chains $ring_chain [tap_order [loop_order $ring_flops]]
 
 # A chain never ends on a synchronizer's first stage.
 set listing [open $build_dir/scan_chains.txt w]

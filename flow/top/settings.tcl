@@ -58,7 +58,7 @@ set dont_use    {*_ASAP7_75t_R DFFHQx4* DFFLQ* DHL* DLL* SDFL* *x1p*_ASAP7* *xp*
 
 # routing layers
 set signal_layers M2-M7
-set clock_layers  M4-M7
+set clock_layers  M6-M7
 set pin_layer_vertical   M5
 set pin_layer_horizontal M4
 
@@ -99,9 +99,9 @@ set m6_width      0.288
 set m6_pitch      5.4
 set m7_width      0.544
 set m7_pitch      10.8
-set m8_width      1.6
-set m8_pitch      10.0
-set m9_width      1.6
+set m8_width      1.5
+set m8_pitch      5.0
+set m9_width      2.0
 set m9_pitch      50.0
 set bump_pitch    50.0
 set bump_size     16.0
@@ -129,25 +129,34 @@ set setup_margin   10
 set repair_rounds  3
 
 # clock tree
+# feeder lanes that share one copy of each stage's clock gate
+set lanes_per_clock_group 4
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_trunk_buffer BUFx24_ASAP7_75t_L
 set clock_half_buffer  BUFx24_ASAP7_75t_L
 set clock_node_buffer  BUFx16f_ASAP7_75t_L
 set clock_leaf_buffer  BUFx12f_ASAP7_75t_L
 set clock_tap_buffer   BUFx16f_ASAP7_75t_L
-# distance of the south trunk's turn from the middle, in um
+# first distance of the south trunk's turn from the middle, in um
 set clock_south_turn   165.0
 set clock_repeater     BUFx12f_ASAP7_75t_L
 set clock_repeater_spacing 90.0
 set clock_gate_cell    ICGx4_ASAP7_75t_L
-set clock_pad_buffer   BUFx4_ASAP7_75t_L
-set clock_pad_delay    24.0
-# stages ahead of each tap, by half, side and kind
-set clock_tap_delay    {north,east,registers 3 north,middle,gates 1 north,middle,registers 5
-  south,middle,registers 7 south,east,registers 2 south,west,gates 1}
+# balance of the tiles' tree: first move, rounds, aim and largest move, in
+# um, count, ps and um
+set clock_balance_probe     10.0
+set clock_balance_rounds    4
+set clock_balance_tolerance 1.5
+set clock_balance_step      60.0
+# planned delay of one stage ahead of a tap, in ps
+set clock_stage_delay   20.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_wire_layer  M5
-set hold_margin       15
+# Clock wires are estimated on the layers that the router gives them.
+set clock_wire_layers {M6 M7}
+set hold_margin       5
+# margins of the ECO on extracted wires, in ps
+set eco_hold_margin   3
+set eco_setup_margin  5
 
 # routing and extraction
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -48,6 +48,7 @@ proc read_constraints {{mode flow}} {
   # M8 and M9 carry no resistance in the platform, which the grid analysis refuses.
   set_layer_rc -layer M8 -resistance $m8_resistance
   set_layer_rc -layer M9 -resistance $m9_resistance
+  set_wire_rc -clock -layers $::clock_wire_layers
 
   set_dont_use $dont_use
   set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -57,4 +58,35 @@ proc save_stage {name} {
   global build_dir
   write_db  $build_dir/$name.odb
   write_def $build_dir/$name.def
+}
+
+# Lane of a feeder flop from its name: a skew stage names its lane, and an
+# entry register holds eight bits of each lane.
+proc lane_of {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {g_lane\[(\d+)\]} $name -> lane]} {
+    return $lane
+  }
+  if {[regexp {entry_data\[(\d+)\]} $name -> bit]} {
+    return [expr {$bit / 8}]
+  }
+  error "no feeder lane in $name"
+}
+
+# Registers at the command, load, unload and interrupt ports, by name
+proc port_registers {} {
+  set found {}
+  foreach pattern {cmd_valid cmd_data* cmd_ready load_* unload_* irq_fault} {
+    foreach port [get_ports $pattern] {
+      if {[get_property $port direction] eq "input"} {
+        set ends [get_fanout -from $port -endpoints_only -flat -only_cells]
+      } else {
+        set ends [get_fanin -to $port -startpoints_only -flat -only_cells]
+      }
+      foreach cell $ends {
+        dict set found [string map {\\ {}} [get_full_name $cell]] 1
+      }
+    }
+  }
+  return $found
 }
