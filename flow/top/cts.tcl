@@ -476,30 +476,34 @@ foreach tile [dict keys $arrivals] {
 set register_target [expr {$register_target / [dict size $arrivals] + [tile_tree_delay]}]
 puts [format "clock: tap target %.1f ps" $register_target]
 
-# A first count at the planned stage delay, then rounds that correct each
-# tap by the delay per stage that its own stages showed
-foreach key [array names sinks] {
-  set before($key) [tap_aim $key]
-  set tap_stage_delay($key) $clock_stage_delay
-}
+# A first count at the planned stage delay, then rounds that add or take
+# away one stage where a tap's aim lies over half a stage from the target.
+# Counts taken from the stage delay that each tap showed had swung by up to
+# four stages, since the first stage also drives the wire to the repeaters.
 set added {}
-for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+foreach key [array names sinks] {
+  set before [tap_aim $key]
+  set count [expr {max(0, int(round(($register_target - $before) / $clock_stage_delay)))}]
+  lappend added {*}[set_tap_stages $key $count]
+}
+for {set round 0} {$round < $clock_stage_rounds} {incr round} {
+  clock_estimate
   set changed 0
   foreach key [array names sinks] {
-    set count [expr {max(0, int(round(($register_target - $before($key)) / $tap_stage_delay($key))))}]
-    if {![info exists tap_stages($key)] || $count != $tap_stages($key)} {
+    set error [expr {[tap_aim $key] - $register_target}]
+    set count $tap_stages($key)
+    if {$error > $clock_stage_delay / 2.0 && $count > 0} {
+      incr count -1
+    } elseif {$error < -$clock_stage_delay / 2.0} {
+      incr count
+    }
+    if {$count != $tap_stages($key)} {
       lappend added {*}[set_tap_stages $key $count]
       incr changed
     }
   }
   if {!$changed} {
     break
-  }
-  clock_estimate
-  foreach key [array names sinks] {
-    if {$tap_stages($key) > 0} {
-      set tap_stage_delay($key) [expr {max(5.0, ([tap_aim $key] - $before($key)) / $tap_stages($key))}]
-    }
   }
 }
 set added [lmap name [lsort -unique $added] {

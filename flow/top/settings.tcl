@@ -148,8 +148,9 @@ set clock_balance_probe     10.0
 set clock_balance_rounds    4
 set clock_balance_tolerance 1.5
 set clock_balance_step      60.0
-# planned delay of one stage ahead of a tap, in ps
-set clock_stage_delay   20.0
+# delay of one stage ahead of a tap at SS, in ps, and rounds to set the counts
+set clock_stage_delay   12.0
+set clock_stage_rounds  6
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Clock wires are estimated on the layers that the router gives them.
 set clock_wire_layers {M6 M7}
