@@ -43,6 +43,14 @@ foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
 
+# The clock rows that the floorplan kept free are opened for the buffers.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMax] - [$box yMin] < [um 1.0]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Buffers are placed by script, legalized with the rest, and then fixed.
 # The channels carry no supply rails and no taps, so every buffer stands in
 # the strips around the grid, at the grid's south and north edges.
@@ -75,10 +83,10 @@ set south_trunk [clock_buffer clk_south_turn $clock_trunk_buffer [expr {$grid_mi
 # Halves: each spreads along its strip in an H to the columns, and a leaf
 # buffer per tile drives that tile's pin on its own wire over the grid
 # (rows 0 and 1 from the north strip, rows 2 and 3 from the south strip).
-# The tile's pin is on its south edge, so the wires to rows 1 and 0 are 77
-# um longer than those to rows 2 and 3. Every leaf therefore starts out along
-# its strip, towards its node, by what makes all 16 wires equally long, and
-# the offsets are then set from the arrivals below.
+# The tile's pin is on its south edge, so the wires to rows 1 and 0 are
+# about 68 um longer than those to rows 2 and 3. Every leaf therefore starts
+# out along its strip, towards its node, by what makes all 16 wires equally
+# long, and the offsets are then set from the arrivals below.
 set leaf_length 0.0
 for {set r 0} {$r < $grid_rows} {incr r} {
   lassign [$tile_pin($r,0) getAvgXY] found x y
@@ -351,21 +359,27 @@ foreach key [lsort [array names sinks]] {
   lappend taps [tap $key [set ${half}_y] $register_root($half)]
 }
 
-# Buffers by the middle pins stand inside the command fence, so they join it.
-set command_group [$block findGroup command]
-set command_region [$command_group getRegion]
-proc join_command_fence {insts} {
-  global command_group command_region
+# Buffers that stand inside a unit's region join it, since the legalizer
+# keeps other cells out of every region and had moved a leaf 22 um out of
+# the load unit's.
+proc join_unit_regions {insts} {
+  global block
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    foreach box [$command_region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $command_group addInst $inst
+    foreach group [$block getGroups] {
+      set region [$group getRegion]
+      if {$region eq "NULL"} {
+        continue
+      }
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+        }
       }
     }
   }
 }
-join_command_fence $clock_buffers_made
+join_unit_regions $clock_buffers_made
 global_connect
 detailed_placement
 foreach inst $clock_buffers_made {
@@ -513,7 +527,7 @@ set added [lmap name [lsort -unique $added] {
   }
   set inst
 }]
-join_command_fence $added
+join_unit_regions $added
 global_connect
 detailed_placement
 foreach inst $added {

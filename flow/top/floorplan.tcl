@@ -243,6 +243,7 @@ foreach row [$block getRows] {
 }
 create_blockage -region $grid_box
 
+
 # pins
 proc place_pin_line {names layer side start pitch} {
   global die_w die_h
@@ -378,5 +379,14 @@ puts [format "floorplan: core %.3f x %.3f um, grid at (%.3f, %.3f) %.3f x %.3f u
   $core_w $core_h $grid_x $grid_y $grid_w $grid_h]
 puts [format "floorplan: macros %.0f um2, cells %.0f um2, taps %.0f um2, utilization %.1f%%" \
   $macro_area $cell_area $tap_area [expr {100.0 * ($macro_area + $cell_area + $tap_area) / $core_area}]]
+
+# Clock rows
+# The clock stage places its trunk, leaf and repeater buffers on one row in
+# each strip beside the grid, where the legalizer had moved a leaf by 22 um
+# once the strips were full. The global placement keeps three rows there
+# free, and the legalizer moves few cells into them.
+foreach clock_y [list [expr {$grid_y - $tile_halo - 1.5}] [expr {$grid_top + $tile_halo + 0.5}]] {
+  create_blockage -soft -region [list $core_x [expr {$clock_y - $row_h}] $core_right [expr {$clock_y + 2 * $row_h}]]
+}
 
 save_stage 2_floorplan

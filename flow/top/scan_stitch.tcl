@@ -173,7 +173,13 @@ proc tap_order {flops} {
   set keyed [lsort -integer -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
   set keyed [lsort -integer -index 0 $keyed]
-  return [lmap item $keyed {lindex $item 3}]
+  set order [lmap item $keyed {lindex $item 3}]
+
+  # The chain still ends on the flop that location order ends on, by the
+  # scan output's edge, since a chain that ended on a far tap missed the
+  # output's budget by 9 ps.
+  set last [lsearch -exact $order [lindex $flops end]]
+  return [concat [lreplace $order $last $last] [list [lindex $flops end]]]
 }
 
 # Core flops part into vertical slices of equal count, one chain each,

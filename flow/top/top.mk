@@ -22,7 +22,7 @@ TOP_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
 top_layout = TOP_BUILD_DIR=$(TOP_BUILD) $(call layout,$(1),$(2))
 
 .PHONY: top top-synth top-floorplan top-pdn top-scan-swap top-place top-scan-stitch top-cts \
-	top-repair top-detail-place top-report top-image top-route top-final top-gds top-views
+	top-repair top-detail-place top-report top-image top-route top-final top-gds top-views top-gate-clones
 
 top: top-final top-views top-report top-image
 
@@ -41,6 +41,7 @@ $(TOP_BUILD)/1_synth/khaki_mma.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_VI
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/2_power.odb
 top-scan-swap: $(TOP_BUILD)/3_1_scan_swap.odb
+top-gate-clones: $(TOP_BUILD)/3_4_gate_clones.odb
 top-place: $(TOP_BUILD)/3_3_place_gp.odb
 top-scan-stitch: $(TOP_BUILD)/3_4_scan_stitch.odb
 top-repair: $(TOP_BUILD)/3_5_repair.odb
@@ -59,7 +60,10 @@ $(TOP_BUILD)/3_1_scan_swap.odb: $(TOP_BUILD)/2_power.odb flow/top/scan_swap.tcl 
 $(TOP_BUILD)/3_3_place_gp.odb: $(TOP_BUILD)/3_1_scan_swap.odb flow/top/place.tcl $(TOP_SETUP)
 	$(call top_layout,flow/top/place.tcl,$(TOP_BUILD)/3_3_place_gp.log)
 
-$(TOP_BUILD)/3_4_scan_stitch.odb: $(TOP_BUILD)/3_3_place_gp.odb flow/top/scan_stitch.tcl $(TOP_SETUP)
+$(TOP_BUILD)/3_4_gate_clones.odb: $(TOP_BUILD)/3_3_place_gp.odb flow/top/gate_clones.tcl $(TOP_SETUP)
+	$(call top_layout,flow/top/gate_clones.tcl,$(TOP_BUILD)/3_4_gate_clones.log)
+
+$(TOP_BUILD)/3_4_scan_stitch.odb: $(TOP_BUILD)/3_4_gate_clones.odb flow/top/scan_stitch.tcl $(TOP_SETUP)
 	$(call top_layout,flow/top/scan_stitch.tcl,$(TOP_BUILD)/3_4_scan_stitch.log)
 
 $(TOP_BUILD)/3_5_repair.odb: $(TOP_BUILD)/3_4_scan_stitch.odb flow/top/repair.tcl $(TOP_SETUP)
@@ -83,20 +87,34 @@ doc/images/khaki_mma_placed.png: $(TOP_BUILD)/3_6_detail_place.odb flow/top/pict
 		PICTURE_GRID=false PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-# Clock trees and hold repair
+# Clock trees and hold repair. A trial tree is routed first, and the final
+# tree aims each of its estimates at the routed arrival less the offset that
+# the trial showed.
 top-cts: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/clock_report.log
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_6_detail_place.odb flow/top/cts.tcl $(TOP_SETUP)
+$(TOP_BUILD)/4_trial.odb: $(TOP_BUILD)/3_6_detail_place.odb flow/top/cts.tcl $(TOP_SETUP)
+	CLOCK_PASS=trial CLOCK_STAGE_NAME=4_trial $(call top_layout,flow/top/cts.tcl,$(TOP_BUILD)/4_trial.log)
+
+$(TOP_BUILD)/4_trial_2_route.odb: $(TOP_BUILD)/4_trial.odb flow/top/route.tcl $(TOP_SETUP)
+	ROUTE_INPUT=4_trial ROUTE_NAME=4_trial $(call top_layout,flow/top/route.tcl,$(TOP_BUILD)/4_trial_route.log)
+
+$(TOP_BUILD)/clock_offsets.tcl: $(TOP_BUILD)/4_trial_2_route.odb flow/top/clock_offsets.tcl $(TOP_SETUP)
+	$(call top_layout,flow/top/clock_offsets.tcl,$(TOP_BUILD)/clock_offsets.log)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_6_detail_place.odb $(TOP_BUILD)/clock_offsets.tcl flow/top/cts.tcl $(TOP_SETUP)
 	$(call top_layout,flow/top/cts.tcl,$(TOP_BUILD)/4_cts.log)
 
 $(TOP_BUILD)/clock_report.log: $(TOP_BUILD)/4_cts.odb flow/top/clock_report.tcl $(TOP_SETUP)
 	$(call top_layout,flow/top/clock_report.tcl,$@)
 
-# Routing
-top-route: $(TOP_BUILD)/5_2_route.odb
+# Routing, and the ECO on extracted wires
+top-route: $(TOP_BUILD)/5_3_eco.odb
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_cts.odb flow/top/route.tcl $(TOP_SETUP)
 	$(call top_layout,flow/top/route.tcl,$(TOP_BUILD)/5_route.log)
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl $(TOP_SETUP)
+	$(call top_layout,flow/top/eco.tcl,$(TOP_BUILD)/5_3_eco.log)
 
 # Final database, netlist, parasitics and GDS. The platform ships no layout
 # for its SRAMs, so they keep their abstracts in the GDS. The tile's GDS is
@@ -105,7 +123,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_cts.odb flow/top/route.tcl $(TOP_SETU
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds top-views
 top-gds: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb flow/top/final.tcl $(TOP_SETUP)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb flow/top/final.tcl $(TOP_SETUP)
 	$(call top_layout,flow/top/final.tcl,$(TOP_BUILD)/6_final.log)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb flow/top/gds.py
@@ -126,7 +144,8 @@ doc/images/khaki_mma_routed.png: $(TOP_BUILD)/6_final.odb flow/top/picture.tcl
 TOP_CORNERS := ss tt ff
 top-views: $(TOP_BUILD)/views/khaki_mma.lef $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/khaki_mma_$(corner).lib)
 
-$(TOP_BUILD)/views/khaki_mma.lef: $(TOP_BUILD)/6_final.odb flow/top/abstract.tcl $(TOP_SETUP)
+$(TOP_BUILD)/views/khaki_mma.lef: $(TOP_BUILD)/6_final.odb flow/top/abstract.tcl flow/abstract_antenna.tcl \
+		$(TOP_SETUP) $(TOP_VIEW_STAMP)
 	$(call top_layout,flow/top/abstract.tcl,$(TOP_BUILD)/abstract.log)
 
 $(TOP_BUILD)/views/khaki_mma_%.lib: $(TOP_BUILD)/6_final.odb flow/top/views.tcl flow/top/settings.tcl $(TOP_SDC)
