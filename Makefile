@@ -1,5 +1,7 @@
 # Khaki-MMA build
 
+SHELL := /bin/bash
+
 include tools/tools.mk
 -include flow/top/top.mk
 
@@ -102,7 +104,7 @@ $(TILE_BUILD)/6_final.gds: $(STAMPS)/gds
 TILE_CORNERS := ss tt ff
 tile-views: $(TILE_VIEWS)/mma_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/mma_tile_$(corner).lib)
 
-$(STAMPS)/abstract: $(TILE_BUILD)/6_final.odb flow/tile/abstract.tcl flow/tile/settings.tcl
+$(STAMPS)/abstract: $(TILE_BUILD)/6_final.odb flow/tile/abstract.tcl flow/abstract_antenna.tcl flow/tile/settings.tcl
 $(STAMPS)/view: $(TILE_BUILD)/6_final.odb flow/tile/views.tcl flow/tile/settings.tcl $(TILE_SDC)
 
 $(TILE_VIEWS)/mma_tile.lef: $(STAMPS)/abstract
@@ -144,16 +146,23 @@ tile-early: $(TILE_BUILD)/4_place.odb
 TOP_FINAL := build/top/6_final
 TILE_FINAL := $(TILE_BUILD)/6_final
 
-.PHONY: signoff signoff-tile signoff-top checks handoff
+.PHONY: signoff signoff-tile signoff-top checks handoff release-views
 
 signoff: signoff-tile signoff-top checks
 
+# Each whole run records its figures in runs/signoff.csv. SIGNOFF_RELEASE =
+# --release applies the release bars, under which nothing may stay open.
+SIGNOFF_RECORD ?= --record
+SIGNOFF_RELEASE ?=
+
 signoff-tile: tile
-	signoff run signoff/mma_tile.toml -j 8 --out build/signoff/mma_tile
+	signoff run signoff/mma_tile.toml -j 8 $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/mma_tile \
+		2>&1 | tee build/signoff_mma_tile.log; exit $${PIPESTATUS[0]}
 
 signoff-top: signoff-tile top-final
 	python3 scripts/power_sources.py build/top/power_sources.csv > signoff/khaki_mma.sources.toml
-	signoff run signoff/khaki_mma.toml -j 8 --out build/signoff/khaki_mma
+	signoff run signoff/khaki_mma.toml -j 8 $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/khaki_mma \
+		2>&1 | tee build/signoff_khaki_mma.log; exit $${PIPESTATUS[0]}
 
 checks: tile top-final
 	scripts/expect_failures
@@ -165,16 +174,64 @@ checks: tile top-final
 		CORNER=$$corner TOP_NETLIST=$(TOP_FINAL).v TILE_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
 		TILE_SPEF=$(TILE_FINAL).spef SDC=constraints/khaki_mma.sdc sta -no_init -exit scripts/flat_timing.tcl || exit 1; \
 	done
-	CORNER=SS TOP_NETLIST=$(TOP_FINAL).v TILE_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
-		TILE_SPEF=$(TILE_FINAL).spef SDC=constraints/khaki_mma.sdc sta -no_init -exit scripts/insertion_delay.tcl
+	for corner in SS FF; do \
+		CORNER=$$corner TOP_NETLIST=$(TOP_FINAL).v TILE_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
+		TILE_SPEF=$(TILE_FINAL).spef SDC=constraints/khaki_mma.sdc sta -no_init -exit scripts/insertion_delay.tcl || exit 1; \
+	done
+	mkdir -p build/checks
+	$(call layout,scripts/check_liberty.tcl,build/checks/liberty.log) && grep -E '^(PASS|FAIL|LIBERTY)' build/checks/liberty.log | tail -3
+	tclsh scripts/check_abstract.tcl mma_tile $(TILE_VIEWS)/mma_tile.lef $(TILE_FINAL).def $(TILE_FINAL).v \
+		$(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/mma_tile_$(corner).lib)
+	tclsh scripts/check_abstract.tcl khaki_mma $(TOP_BUILD)/views/khaki_mma.lef $(TOP_FINAL).def $(TOP_FINAL).v \
+		$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/khaki_mma_$(corner).lib)
 
-# Hand-off views for chip integration: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
+# Hand-off views for chip integration, a folder a level: GDS, LEF, Liberty,
+# netlist, SPEF, SDC, the abstract check's report and a manifest. TILE_RUN and
+# TOP_RUN name the run records that the final databases came from.
 HANDOFF := build/handoff
+HANDOFF_CORNERS := ss tt ff
+TILE_RUN ?=
+TOP_RUN ?=
 
-handoff: tile top-final
+# Plain SDC files a mode and corner for both levels, with the mean clock
+# arrivals that the project's SDC takes from the layout resolved to numbers,
+# and a check that they time both layouts as the project's SDC does
+HANDOFF_SDC_RUN = HANDOFF_DIR=$(HANDOFF) openroad -no_init -threads 4 -no_splash -exit
+
+# The Liberty views get a first line naming their generator.
+# $(call handoff_views,LEVEL,FINAL,VIEWS,FLOW)
+define handoff_views
+mkdir -p $(HANDOFF)/$(1)
+cp $(2).gds $(HANDOFF)/$(1)/$(1).gds
+cp $(2).v $(HANDOFF)/$(1)/$(1).v
+cp $(2).spef $(HANDOFF)/$(1)/$(1).spef
+cp $(3)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+for corner in $(HANDOFF_CORNERS); do \
+	sed -e "1i /* $(1) timing view at $$corner of $(2).odb, written by flow/$(4)/views.tcl */" \
+		-e '1{/^\/\*.*\*\/$$/d}' $(3)/$(1)_$$corner.lib > $(HANDOFF)/$(1)/$(1)_$$corner.lib || exit 1; \
+done
+endef
+
+# $(call handoff_check,LEVEL,FINAL,RUN)
+define handoff_check
+tclsh scripts/check_abstract.tcl $(1) $(HANDOFF)/$(1)/$(1).lef $(2).def $(HANDOFF)/$(1)/$(1).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) > $(HANDOFF)/$(1)/abstract_check.txt; \
+	status=$$?; cat $(HANDOFF)/$(1)/abstract_check.txt; exit $$status
+python3 scripts/handoff_manifest.py $(1) $(HANDOFF)/$(1) --database $(2).odb --gds-log $(dir $(2))gds.log --run "$(3)"
+endef
+
+handoff: tile-gds tile-views top-gds top-views
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/mma_tile $(HANDOFF)/khaki_mma
-	cp $(TILE_FINAL).gds $(TILE_FINAL).v $(TILE_FINAL).spef $(TILE_VIEWS)/mma_tile.lef \
-		$(TILE_VIEWS)/mma_tile_*.lib constraints/mma_tile.sdc $(HANDOFF)/mma_tile/
-	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).spef build/top/views/khaki_mma.lef \
-		build/top/views/khaki_mma_*.lib constraints/khaki_mma.sdc $(HANDOFF)/khaki_mma/
+	$(call handoff_views,mma_tile,$(TILE_FINAL),$(TILE_VIEWS),tile)
+	$(call handoff_views,khaki_mma,$(TOP_FINAL),$(TOP_BUILD)/views,top)
+	$(HANDOFF_SDC_RUN) scripts/handoff_sdc.tcl > $(HANDOFF)/handoff_sdc.log 2>&1
+	$(HANDOFF_SDC_RUN) scripts/check_handoff_sdc.tcl > $(HANDOFF)/handoff_sdc_check.txt 2>&1; \
+		status=$$?; tail -3 $(HANDOFF)/handoff_sdc_check.txt; exit $$status
+	$(call handoff_check,mma_tile,$(TILE_FINAL),$(TILE_RUN))
+	$(call handoff_check,khaki_mma,$(TOP_FINAL),$(TOP_RUN))
+
+# Released views, committed: the hand-off's LEF and Liberty of both levels
+release-views: handoff
+	mkdir -p views
+	cp $(foreach level,mma_tile khaki_mma,$(HANDOFF)/$(level)/$(level).lef \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib)) views/

@@ -37,6 +37,8 @@ foreach name {TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF SDC} {
   }
 }
 
+sta::set_thread_count 4
+
 # libraries
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT SLVT RVT} {

@@ -1,5 +1,6 @@
 # Flat timing of the top across its 16 tiles: accumulate loop and operand hops
-# in each instance, clock arrival between neighbors, hold at every tile edge
+# in each instance, all paths inside each instance, clock arrival between
+# neighbors, hold at every tile edge
 #
 #   CORNER=SS TOP_NETLIST=... TILE_NETLIST=... TOP_SPEF=... TILE_SPEF=... \
 #     SDC=constraints/khaki_mma.sdc sta -no_init -exit scripts/flat_timing.tcl
@@ -58,6 +59,39 @@ foreach tile_place $tiles {
   if {[llength $clock_pins]} {
     dict set arrivals "$row $column" [arrival $clock_pins]
   }
+}
+
+# worst setup and hold of the paths with both ends in one instance
+set tile_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[regexp {^(u_tile_[0-9]+_[0-9]+)/} [get_full_name $pin] -> tile]} {
+    dict lappend tile_clock_pins $tile $pin
+  }
+}
+foreach tile_place $tiles {
+  lassign $tile_place row column
+  set tile u_tile_${row}_${column}
+  if {![dict exists $tile_clock_pins $tile]} {
+    report_item inside/$tile 0 "no register in $tile"
+    continue
+  }
+  set starts [dict get $tile_clock_pins $tile]
+  set worst {max "" min ""}
+  if {![catch {find_timing_paths -path_delay min_max -from $starts -to [get_cells $tile/*] \
+                 -group_path_count 1 -endpoint_path_count 1} ends]} {
+    foreach end $ends {
+      set slack [get_property $end slack]
+      set side [$end min_max]
+      if {[dict get $worst $side] eq "" || $slack < [dict get $worst $side]} {
+        dict set worst $side $slack
+      }
+    }
+  }
+  set setup [dict get $worst max]
+  set hold [dict get $worst min]
+  set text [lmap slack [list $setup $hold] {expr {$slack eq "" ? "none" : [format "%.1f ps" $slack]}}]
+  report_item inside/$tile [expr {$setup ne "" && $hold ne "" && $setup >= 0 && $hold >= 0}] \
+    [format "setup slack %s, hold slack %s, from %d registers" {*}$text [llength $starts]]
 }
 
 # clock arrival between adjacent tiles, at their operand registers

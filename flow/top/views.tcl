@@ -1,4 +1,4 @@
-# Timing view of the routed top at one corner
+# Timing view of the routed top at one corner and mode
 #
 # Each corner gets a session of its own, since with several loaded the fast
 # view takes the slow corner's clock-to-output and hides hold misses.
@@ -6,6 +6,11 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 set corner $::env(VIEW_CORNER)
+set mode [env_or VIEW_MODE func]
+if {$mode ni {func shift flow}} {
+  error "views.tcl: VIEW_MODE is $mode, and must be func, shift or flow"
+}
+set view_name [expr {$mode eq "func" ? "khaki_mma_$corner" : "khaki_mma_${mode}_$corner"}]
 set view_dir $build_dir/views
 file mkdir $view_dir
 
@@ -15,13 +20,18 @@ foreach lib [concat [corner_libraries [string toupper $corner]] $sram_libs \
 }
 read_db $build_dir/6_final.odb
 
-# Constraints without the port driver, which the model would count into
-# every arc. The view is written in flow mode, with scan_enable free, so
-# that it keeps the arcs of the shift paths too.
+# Constraints without the port drivers
+# The model would count the clock port's driver into every arc. The data
+# ports' drivers and the loads change none of its tables, which are indexed
+# by the slew and load at each pin, so the drivers go too and the
+# integration's own set the slews. The default view is the functional one,
+# with scan_enable held low. The flow mode's view differs from it only
+# by setup and hold arcs on scan_enable (1.25 ns of setup at SS), which the
+# integration can time only against the shift clock.
 set source [open $sdc_file]
 set lines [split [read $source] "\n"]
 close $source
-set view_sdc $view_dir/khaki_mma_$corner.sdc
+set view_sdc $view_dir/$view_name.sdc
 set target [open $view_sdc w]
 foreach line $lines {
   if {![regexp {^\s*set_driving_cell\s} $line]} {
@@ -29,13 +39,17 @@ foreach line $lines {
   }
 }
 close $target
-set ::env(SIGNOFF_MODE) flow
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $view_dir/khaki_mma_$corner.spef
-read_spef $view_dir/khaki_mma_$corner.spef
+# Parasitics, written once a corner with the functional view
+set spef $view_dir/khaki_mma_$corner.spef
+if {$mode eq "func" || ![file exists $spef]} {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $spef
+}
+read_spef $spef
 read_sdc $view_sdc
 
-write_timing_model -library_name khaki_mma_$corner -cell_name khaki_mma $view_dir/khaki_mma_$corner.lib
-report_checks -path_delay min_max -format end > $view_dir/khaki_mma_$corner.timing.rpt
+write_timing_model -library_name $view_name -cell_name khaki_mma $view_dir/$view_name.lib
+report_checks -path_delay min_max -format end > $view_dir/$view_name.timing.rpt
