@@ -3,7 +3,7 @@ Khaki-MMA design review
 
 The architecture was reviewed before design work started, by working concrete
 cases through it and recomputing its budgets. Findings R1 to R11 came from the
-first pass and R12 to R15 from a second pass over the corrected architecture.
+first pass and R12 to R16 from a second pass over the corrected architecture.
 The fixes below are part of the Khaki-MMA design specification and, where they
 show at the ports, of the Khaki-MMA interface. Bench runs are runs of the
 top-level testbench chosen with ``+test=NAME``.
@@ -183,6 +183,24 @@ top-level testbench chosen with ``+test=NAME``.
        another packet.
      - bench runs ``ring`` and ``midwrite``, with the
        testbench's master keeping the rule
+   * - R16
+     - A ring reset falls while a bypass-map write is held, and the master
+       then sends another write. The reset clears the request, so when the
+       held write completes, its acknowledge would answer the new request,
+       which the core never carries out. The new request also loads the
+       crossing's address and data while request and acknowledge are low, and
+       a core that took the held write's target and value from them when the
+       array empties would write the new request's value instead.
+     - high
+     - The core keeps the held write's target and value from its rising
+       request. A request that falls while the write is held gets no
+       acknowledge, and the write still completes whole. The next request is
+       then seen as rising, and the node raises it only after it has seen the
+       acknowledge low since the reset.
+     - bench run ``midwrite``: a ring reset during a held ``BYPASS_HI``
+       write, then an ``INJECT`` write that must wait behind it and read
+       back as written, ``BYPASS_HI`` with its old or its new value whole and
+       ``BYPASS_LO`` unchanged
 
 The first pass also noted that the weight SRAMs have all their pins on the
 macro's west edge, so they can face west or east but not south toward the
