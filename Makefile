@@ -148,7 +148,13 @@ TILE_FINAL := $(TILE_BUILD)/6_final
 
 .PHONY: signoff signoff-tile signoff-top checks handoff release-views
 
-signoff: signoff-tile signoff-top checks
+# The top reads the tile's views, which its rules find when make starts, so
+# the tile is built in a make of its own first. The tile's sign-off run and
+# the top's layout then go side by side.
+signoff:
+	$(MAKE) tile
+	$(MAKE) -j2 signoff-top
+	$(MAKE) checks
 
 # Each whole run records its figures in runs/signoff.csv. SIGNOFF_RELEASE =
 # --release applies the release bars, under which nothing may stay open.
