@@ -12,3 +12,4 @@ level.
    interface
    design_review
    integration
+   release

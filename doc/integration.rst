@@ -3,72 +3,167 @@ Khaki-MMA integration notes
 
 Khaki-MMA is delivered as one hardened block, ``khaki_mma``, for the NPU of
 the SoC, which holds eight of them. Inside it sixteen copies of the hardened
-tile ``mma_tile`` sit under a top level with eight SRAMs. The block is about
-580 x 470 um on ASAP7 and runs ``core_clk`` at 1.0 GHz and ``ring_clk`` at
-200 MHz. Its behaviour at the ports is specified in the Khaki-MMA interface,
-and these notes cover what the NPU's top level needs to place, clock, power
-and test it. The README gives the measured figures and states what is not yet
-signed off.
+tile ``mma_tile`` sit in a 4 x 4 grid under a top level with eight SRAMs. The
+block runs ``core_clk`` at 1.0 GHz and ``ring_clk`` at 200 MHz. Its behaviour
+at the ports is specified in the Khaki-MMA interface, and these notes cover
+what the NPU's top level needs to place, clock, power and test it. Figures
+come from the final build of the top, top_r10, with the tile of
+tile_signoff_1, unless they name another run. The README gives the measured
+figures against the targets and states what is not yet signed off.
+
+Outline
+-------
+
+The block is a rectangle of 567.648 x 474.660 um (269,440 um2) with its
+origin at the south-west corner. That is the ``SIZE`` of its LEF and the die
+of its floorplan (top_r10). Every layer from M1 to M9 is obstructed over the
+whole block, so no NPU wire can cross it. Inside, signals use M2 to M7, and
+M8 and M9 carry power only.
 
 Views
 -----
 
-The Makefile builds all views from a clean checkout.
+The Makefile builds every view from a clean checkout, and ``make handoff``
+gathers them for each level. The Khaki-MMA release 1.0 notes list the files.
 
-=========  =========================  ==============================================
-view       corners or modes           notes
-=========  =========================  ==============================================
-GDS        none                       the top with the tile and SRAM layouts merged
-LEF        none                       signal pins on the die edge, power pins on the
-                                      M9 straps, obstructions elsewhere
-Liberty    SS (0.63 V, 100 C),        functional mode, arcs from the clock pins, so
-           TT (0.7 V, 25 C),          they include the block's own insertion
-           FF (0.77 V, 0 C)
-netlist    none                       Verilog of the top and of the tile, which the
-                                      top instantiates 16 times
-SPEF       one for each level         the tile's is read at each of its instances
-SDC        ``func`` and ``shift``     clocks, port budgets and case analysis on
-                                      ``scan_enable`` for each mode
-=========  =========================  ==============================================
+=======  =======================  ===============================================
+view     corners or modes         contents
+=======  =======================  ===============================================
+GDS      none                     the routed top with the routed tile merged at
+                                  its 16 places. The SRAMs are drawn from their
+                                  LEF abstracts, because the kit ships no
+                                  layout of them.
+LEF      none                     outline, signal pins on the die edge, supply
+                                  pins on the M9 straps, obstructions, and the
+                                  antenna gate and diffusion areas of each pin
+Liberty  SS (0.63 V, 100 C),      functional mode with ``scan_enable`` low. The
+         TT (0.70 V, 25 C),       arcs count from the clock pins, so they include
+         FF (0.77 V, 0 C)         the block's own insertion, and ``core_clk``
+                                  carries clock tree arcs.
+netlist  none                     Verilog of the top, which instantiates the
+                                  tile 16 times. The tile's netlist comes with
+                                  the tile's views.
+SPEF     one for each level       the tile's is read at each of its instances
+SDC      ``func`` and ``shift``,  plain constraints, with every clock arrival
+         each at SS, TT and FF    that the project's SDC refers to resolved to
+                                  a number
+=======  =======================  ===============================================
 
-The SRAMs have typical Liberty only. Inside the block they are timed with a
-10% derate, and figures that rest on them are estimates.
+The Liberty views hold the functional mode only. Scan shift is timed from
+the netlist and SPEF with the ``shift`` SDC. The 23 command inputs
+``cmd_data[22:0]``, which no command reads, reach no gate and carry no antenna
+gate area.
 
 Pins
 ----
 
-All signal pins are on the north or south edge.
+The command, load, unload and interrupt ports, the core clock and reset,
+``scan_enable`` and the top's own four chains are on the south edge. The ring
+ports, the node number strap and the ring node's chain are on the north edge.
+The eight chains through the tile rows enter on the west edge and leave on the
+east edge at the height of their tile row, since each runs through the four
+tiles of its row from west to east. North and south pins are on M5, west and
+east pins on M4, all on a pitch of 0.192 um, and the bits of a bus rise from
+west to east. Positions are pin centres from the south-west corner, read from
+the LEF of top_r10.
 
-==============================================  =====  ===========================
-ports                                           edge   position
-==============================================  =====  ===========================
-``load_valid``, ``load_ready``, ``load_data``   south  west end
-``cmd_valid``, ``cmd_ready``, ``cmd_data``      south  middle
-``unload_valid``, ``unload_ready``,             south  east end
-``unload_data``, ``unload_last``
-``irq_fault``                                   south  between command and unload
-``core_clk``, ``core_rst_n``                    south  middle, beside the command
-``scan_enable``, ``scan_in``, ``scan_out``      south  between load and command
-``ring_in_valid``, ``ring_in_data``,            north  beside the ring node
-``ring_out_valid``, ``ring_out_data``,
-``ring_clk``, ``ring_rst_n``, ``ring_node_id``
-==============================================  =====  ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 8 44
 
-Each output is driven straight from a register, and no ready depends on the
-valid or data of its own port.
+   * - ports
+     - edge
+     - layer
+     - position (um)
+   * - ``load_valid``, ``load_ready``, ``load_data``
+     - south
+     - M5
+     - x 5.100 to 54.444
+   * - ``core_clk``, ``core_rst_n``, ``scan_enable``
+     - south
+     - M5
+     - x 276.444 to 276.828
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+     - south
+     - M5
+     - x 277.020 to 289.500
+   * - ``irq_fault``
+     - south
+     - M5
+     - x 289.692
+   * - ``scan_in[8]`` to ``scan_in[11]``, ``scan_out[8]`` to ``scan_out[11]``
+     - south
+     - M5
+     - x 289.884 to 291.228, the input and output of each chain in turn
+   * - ``unload_valid``, ``unload_ready``, ``unload_last``, ``unload_data``
+     - south
+     - M5
+     - x 513.036 to 562.572
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
+       ``ring_out_valid``, ``ring_out_data``, ``ring_node_id``
+     - north
+     - M5
+     - x 329.916 to 334.140
+   * - ``scan_in[12]``, ``scan_out[12]``
+     - north
+     - M5
+     - x 334.332 and 334.524
+   * - ``scan_in[0]``, ``scan_in[1]``
+     - west
+     - M4
+     - y 333.180 and 333.372 (tile row 0)
+   * - ``scan_in[2]``, ``scan_in[3]``
+     - west
+     - M4
+     - y 255.948 and 256.140 (tile row 1)
+   * - ``scan_in[4]``, ``scan_in[5]``
+     - west
+     - M4
+     - y 178.764 and 178.956 (tile row 2)
+   * - ``scan_in[6]``, ``scan_in[7]``
+     - west
+     - M4
+     - y 101.532 and 101.724 (tile row 3)
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - east
+     - M4
+     - the heights of their inputs
+   * - ``VDD``, ``VSS``
+     - none
+     - M9
+     - straps over the core (Power)
+
+Each output is driven from a register through an output buffer, and no ready
+depends on the valid or data of its own port.
 
 Clocks
 ------
 
 ``core_clk`` reaches the tiles, the SRAMs and all of the top but the ring
-node. Its insertion delay from the block's clock pin to any flop or SRAM clock
-pin, through the hierarchy, is at most 595 ps, and its skew at most 100 ps.
-The same root feeds the fabric and DMA neighbours, which should be balanced to
-the block's insertion as the Liberty views give it. ``ring_clk`` is
-asynchronous to ``core_clk`` and reaches only the ring node, and needs no
-balance with any other clock.
+node. The same root feeds the fabric and DMA neighbours, whose trees should be
+balanced to the block's insertion below. ``ring_clk`` is asynchronous to
+``core_clk``, reaches only the ring node and needs no balance with any other
+clock. In scan shift both clocks run at 100 MHz, each from its pin.
 
-In scan shift both clocks run at 100 MHz, each from its pin.
+The figures come from the flat clock check (scripts/insertion_delay.tcl, run
+as the Makefile's ``checks`` target runs it) on the routed netlists and SPEF
+of top_r10 and of the tile. They are late arrivals from the ``core_clk`` pin,
+with the constraints' port driver and 5% derate, over 97,495 flops (86,640 of
+them in the tiles) and the 8 SRAM clock pins. Skew is taken over the flops
+alone, because the tree may clock the SRAMs early.
+
+=================  ==========================  =================  =======
+corner             flops, earliest and latest  SRAM clock pins    skew
+=================  ==========================  =================  =======
+SS, 0.63 V, 100 C  500.1 and 544.7 ps          492.4 to 533.4 ps  44.6 ps
+TT, 0.70 V, 25 C   not run                     not run            not run
+FF, 0.77 V, 0 C    326.7 and 377.3 ps          318.7 to 363.2 ps  50.5 ps
+limit              595 ps                      595 ps             100 ps
+=================  ==========================  =================  =======
+
+The check takes SS and FF only and was not run at TT. For balancing at TT the
+NPU's clock tool can read the clock tree arcs of ``core_clk`` in the TT
+Liberty view.
 
 Port timing
 -----------
@@ -80,61 +175,102 @@ pin, and for an output the time that the NPU needs from the pin to its
 capturing edge. The minimum is 0 for all of them. An input may change right at
 the clock edge and an output needs no hold beyond it.
 
-=========  ====================================================  =====  =========
-interface  ports                                                 dir    budget
-=========  ====================================================  =====  =========
-command    ``cmd_valid``, ``cmd_data``                           in     550 ps
-command    ``cmd_ready``                                         out    550 ps
-load       ``load_valid``, ``load_data``                         in     400 ps
-load       ``load_ready``                                        out    400 ps
-unload     ``unload_valid``, ``unload_data``, ``unload_last``    out    400 ps
-unload     ``unload_ready``                                      in     400 ps
-interrupt  ``irq_fault``                                         out    500 ps
-ring       ``ring_in_valid``, ``ring_in_data``                   in     2.25 ns
-ring       ``ring_out_valid``, ``ring_out_data``                 out    2.25 ns
-=========  ====================================================  =====  =========
+=========  ==================================================  ===  =======
+interface  ports                                               dir  budget
+=========  ==================================================  ===  =======
+command    ``cmd_valid``, ``cmd_data``                         in   550 ps
+command    ``cmd_ready``                                       out  550 ps
+load       ``load_valid``, ``load_data``                       in   400 ps
+load       ``load_ready``                                      out  400 ps
+unload     ``unload_valid``, ``unload_data``, ``unload_last``  out  400 ps
+unload     ``unload_ready``                                    in   400 ps
+interrupt  ``irq_fault``                                       out  500 ps
+ring       ``ring_in_valid``, ``ring_in_data``,                in   2.25 ns
+           ``ring_node_id``
+ring       ``ring_out_valid``, ``ring_out_data``               out  2.25 ns
+=========  ==================================================  ===  =======
 
 The ring ports are timed on ``ring_clk`` and all others on ``core_clk``. In
-scan shift each port has 2.0 ns each way at the 10 ns period. Inputs are taken
-as driven by a BUFx4_ASAP7_75t_R and outputs as loaded with 10 fF.
-``ring_node_id`` is a static strap, and ``irq_fault`` is a level.
+scan shift each port has 2.0 ns each way at the 10 ns period, chain 12 on
+``ring_clk`` and the other chains on ``core_clk``. Inputs are taken as driven
+by a BUFx4_ASAP7_75t_R and outputs as loaded with 10 fF. ``irq_fault`` is a
+level.
 
 Power
 -----
 
-M8 and M9 carry power only, and signals use M1 to M7, which leaves no layer
-for an NPU wire across the block. The power pins are the block's M9 straps of
-VDD and VSS.
+The supply pins are the block's M9 straps. They run north to south over the
+height of the core and are 2 um wide. The straps of each rail are 50 um apart
+and the two rails alternate 25 um apart, with 11 VDD straps centred at
+x = 37.58 + 50n um and 12 VSS straps at x = 12.58 + 50n um.
 
-The block's analysis assumes that it is fed like a flip-chip block, through
-pad-sized contacts (about 16 um of M9 strap) on a 50 um pitch for each rail.
-Single points at that pitch would raise the drop to about 2.7%. The static
-drop inside the block stays within 2% of the supply per rail, split as 0.5% in
-the tile and 1.5% at the top, and the NPU's own drop up to the feeds comes on
-top of that. The analysis takes 9 mW for each 256x256 SRAM and 5 mW for each
-256x128 SRAM.
+The block's analysis assumes that it is fed like a flip-chip block, from bumps
+on a 50 um grid for each rail, with the VSS grid offset from the VDD grid by
+25 um in both directions. Each bump feeds a pad-sized stretch of 16 um of the
+strap below it, centred at y = 12.5 + 50n um on the VDD straps and at
+y = 37.5 + 50n um on the VSS straps. The NPU's bumps must feed every strap at
+least that often, because single-point feeds at the same pitch would raise
+the drop to about 2.7% (finding R9 of the Khaki-MMA design review).
+
+The static drop inside the block is limited to 2% of the supply per rail,
+counted from the bumps. The drops of the two levels add, so the tile keeps
+0.5% and the top 1.5%, and the NPU's own drop up to the bumps comes on top.
+The analysis takes 9 mW for each 256x256 SRAM and 5 mW for each 256x128 SRAM.
+The block's drop on each rail, and its power at TT with the activity of the
+testbench's sustained workload, are given in the sign-off run record
+top_signoff_2.
+
+SRAM models
+-----------
+
+The kit's SRAMs come with a typical Liberty view and a LEF, and with no
+layout. Every corner reads the typical view, with a 10% derate on the SRAM
+cells either way. These figures therefore are estimates:
+
+* setup and hold of every path into or out of an SRAM, at SS and FF, and the
+  arcs of the block's Liberty views that pass through an SRAM;
+* the IR drop and the power, which take the SRAMs' power as stated above;
+* DRC and LVS over the SRAMs, which the GDS holds as abstracts (pins and
+  obstructions) and the checks treat as black boxes.
 
 Scan
 ----
 
 The block has 13 scan chains. ``scan_in[n]`` and ``scan_out[n]`` are the ends
-of chain n.
+of chain n. Each tile holds two chains, of 2,708 and 2,707 flops (tile flow,
+layout of tile_signoff_1), and chain 2r + c of the block runs through tile
+chain c of the four tiles of tile row r. The top's own flops form chains 8 to
+12, stitched by location and clock tap (top_r10).
 
-=====  ============================================  ============
-chain  contents                                      clock
-=====  ============================================  ============
-0-7    chain n mod 2 of tile row n div 2, through    ``core_clk``
-       the four tiles of that row from west to east
-8-11   the top's own flops                           ``core_clk``
-12     the ring node                                 ``ring_clk``
-=====  ============================================  ============
+==========  ===========================================  ============  ===========  ============
+chain       contents                                     clock         flops        ends
+==========  ===========================================  ============  ===========  ============
+0, 2, 4, 6  tile chain 0 through the four tiles of tile  ``core_clk``  10,832 each  west, east
+            row 0, 1, 2 or 3, from west to east
+1, 3, 5, 7  tile chain 1, the same way                   ``core_clk``  10,828 each  west, east
+8           the top's ``core_clk`` flops, westernmost    ``core_clk``  2,700        south, south
+            quarter
+9 to 11     the other three quarters, from west to       ``core_clk``  2,701 each   south, south
+            east
+12          the ring node                                ``ring_clk``  152          north, north
+==========  ===========================================  ============  ===========  ============
 
-To shift, the tester raises ``scan_enable``, runs both clocks at 100 MHz and
-holds ``core_rst_n`` and ``ring_rst_n`` high throughout, so that the reset
-synchronizers, which are not on the chains, stay released. All clock gates are
-open while ``scan_enable`` is high. In functional mode ``scan_enable`` is held
-low and ``scan_in`` is ignored. The Khaki-MMA design specification (Scan and
-test) gives the planned chain lengths.
+The scan flops have an inverting output only, so every stage inverts. A chain
+with an odd number of flops (9 to 11) returns its pattern inverted.
+
+To shift, the tester
+
+#. holds ``core_rst_n`` and ``ring_rst_n`` high throughout, so that the reset
+   synchronizers, which are not on the chains, stay released;
+#. raises ``scan_enable``, which opens every clock gate through its test
+   enable;
+#. runs both clocks at 100 MHz, each from its own pin, for the length of the
+   longest chain (10,832 cycles, about 108 us, to load chains 0 to 11, and 152
+   ring cycles for chain 12).
+
+``scan_enable`` may change only while both clocks run at the shift period or
+are stopped, because the layout times its paths over 10 ns. In functional
+mode ``scan_enable`` is held low and ``scan_in`` is ignored.
 
 Resets
 ------
@@ -144,35 +280,48 @@ synchronizer inside the block, so the NPU's reset controller need not align
 the release with either clock. Both clocks must run while a reset is
 asserted, because the flops behind the synchronizers reset on clock edges.
 
-================  ==================================  ================================
-reset             clears                              minimum length
-================  ==================================  ================================
-``core_rst_n``    the whole core domain, registers    32 ``core_clk`` and 4
-                  and error log included              ``ring_clk`` cycles
-``ring_rst_n``    the ring node alone                 4 ``ring_clk`` cycles
-================  ==================================  ================================
+==============  ================================  ===================================
+reset           clears                            minimum length
+==============  ================================  ===================================
+``core_rst_n``  the whole core domain, registers  32 ``core_clk`` and 4 ``ring_clk``
+                and error log included            cycles, 32 ns at the nominal clocks
+``ring_rst_n``  the ring node alone               4 ``ring_clk`` cycles, 20 ns
+==============  ================================  ===================================
+
+At power-up the NPU starts both clocks, holds ``scan_enable`` low and
+``ring_node_id`` at its value, and asserts both resets in either order. Each
+is held for at least its minimum length and may be released in either order.
+The block accepts its first command within 8 ``core_clk`` cycles after the
+core reset ends. The ring node ignores ring bytes until the third ``ring_clk``
+cycle after ``ring_rst_n`` rises, and answers every request with an error
+until it has seen the core out of reset, which takes at most 4 ring cycles
+after both resets have ended.
 
 No port accepts a transfer while the logic behind it is in reset, and
 ``cmd_ready``, ``load_ready``, ``unload_valid``, ``irq_fault`` and
-``ring_out_valid`` are low during a reset of their domain. The block accepts
-its first command within 8 ``core_clk`` cycles after a core reset ends. A ring
-reset alone never changes a register. ``ring_node_id`` must be stable before
-``ring_rst_n`` is released.
+``ring_out_valid`` are low during a reset of their domain. A ring reset alone
+never changes a register.
 
-Ring master
------------
+Ring node
+---------
+
+``ring_node_id[2:0]`` is a static strap that gives the engine its node number
+on the configuration ring. The NPU ties it to a number that no other node on
+the ring has. It must be stable before ``ring_rst_n`` is released and must
+not change afterwards. It is timed as one more ring input.
 
 The ring master must keep these rules:
 
-* Each node on the ring has its own ``ring_node_id``.
 * Only one request may be unanswered on the whole ring. The master sends a
   packet only after the answer to its previous request has come back, or the
   request itself for a node number that no node has.
 * At least one idle cycle separates two packets.
 * An answer comes back within 40 ring cycles, except that of a write to
   ``BYPASS_LO`` or ``BYPASS_HI``. That write is held until the blocks already
-  started have left the array, about 350 ``core_clk`` cycles at K = 256, and its answer can take about 110 ring cycles. The master waits for it like any
+  started have left the array, about 350 ``core_clk`` cycles at K = 256, and
+  its answer can take about 110 ring cycles. The master waits for it like any
   other.
 * A request cut short by an idle cycle is dropped without an answer, so the
   master needs a time-out longer than those bounds.
-* During a core reset each request gets an error answer, and so does each request after a ring reset until the node has seen the core out of reset.
+* During a core reset each request gets an error answer, and so does each
+  request after a ring reset until the node has seen the core out of reset.

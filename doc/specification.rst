@@ -300,22 +300,25 @@ No port accepts a transfer while the logic behind it is in reset.
 Floorplan
 ---------
 
-The sizes here are planned and will be confirmed by the first synthesis.
+The sizes below are those of the built layouts, tile_signoff_1 for the tile
+and top_r10 for the top, each derived from the design's own figures.
 
 Tile
 ~~~~
 
-The tile's area follows from its cell count. About 5,400 of its 26,000 cells
-are the PEs' scan flops (36 PEs of about 150 flops, at 0.36 um2 for an
-SDFHx1), which take about 1,970 um2. The other 20,600 cells (multipliers,
-adders, muxes, gates and buffers) average about 0.12 um2 and take about 2,430
-um2. At 58% utilization the 4,400 um2 of cells need about 7,600 um2, which at
-1.6 to 1 gives an outline of about 110 x 69 um.
+The tile's outline was set from its first synthesis. Its 3,745 um2 of cells,
+with 5,452 flops each 0.073 um2 larger once swapped to scan flops (398 um2)
+and about 50 um2 of taps, come to about 4,190 um2, which at 58% needs
+7,230 um2 of core. At 1.6 to 1 that is 2,000 sites by 248 rows, or 108.00 x
+66.96 um, and four rows (1.08 um) of margin on each side for the pins give a
+die of 110.16 x 69.12 um, 1.59 to 1. The signed-off layout fills 57.2% of the
+core after the floorplan and 60.2% once routed (tile_signoff_1).
 
-The PEs are placed in a 4 x 9 grid of placement regions of about 12 x 17 um,
-which keeps each PE's accumulate loop inside its region. A region has about
-120 um2 of cells at 58%, one PE. The spare is the east column. The edge muxes
-and the injection decode share the space around the regions.
+The PEs are placed in a 4 x 9 grid of inclusive placement regions over the
+core, each 12.0 x 16.7 um less a gap of 1.08 um between regions, which keeps
+each PE's accumulate loop inside its region. A region has about 116 um2 of
+cells at 58%, one PE. The spare is the east column. The edge muxes and the
+injection decode share the space around the regions.
 
 =============  ================================================  ======
 edge           pins                                              count
@@ -331,51 +334,82 @@ south          weight out, matching the north, and near the      110
 =============  ================================================  ======
 
 Matching positions make each tile-to-tile hop a straight wire across the
-channel. Signals use M1 to M6, and the power pins are M6 straps.
+channel. West and east pins are on M4, north and south pins on M5. Signals
+use M2 to M6, clock nets M4 to M6, M1 carries the cell rails, and the power
+pins are M6 straps.
 
 Top
 ~~~
 
-The top is about 580 x 470 um at 53%. The 4 x 4 grid of tiles fills the
-middle with plain channels of 10 um, and strips around it hold the rest.
+The top's outline follows from the tile grid and the strips around it, and
+the floorplan stage computes it from the abstracts. The tile pitch is the
+tile plus an 8 um channel, rounded up to whole sites across and whole rows
+down, which makes it 118.206 x 77.220 um and leaves channels of 8.046 um
+between tile columns and 8.100 um between tile rows. The grid is then
+3 x 118.206 + 110.16 = 464.778 um wide and 3 x 77.22 + 69.12 = 300.780 um
+tall.
 
-===================================================================  ========  =========
-part                                                                 width um  height um
-===================================================================  ========  =========
-tile grid, 4 x 110 + 3 x 10 by 4 x 69 + 3 x 10                       470       306
-west strip (activation buffers, row feeder, load bus pipeline)       about 55
-east strip (drain collector, result buffers)                         about 55
-north strip (weight buffers 84 um tall, column feeder, sequencer,              about 110
-ring node)
-south strip (command, load and unload units, their pins)                       about 54
-die                                                                  580       470
-===================================================================  ========  =========
+Each strip starts at the least that its contents need, with a keep-out of
+2 um around each SRAM.
 
-The tiles (121,440 um2) and the SRAMs (14,010 um2) fill 49.7% of the 272,600
-um2 die. At 53% that leaves about 9,000 um2 for the top's own cells. The
-17,000 planned cells take about 4,800 um2, because some 11,000 of them are
-scan flops, mostly the feeders' skew stages (about 8,100). The remaining 4,000
-um2 or so is for the clock tree, the hold buffers at the SRAM inputs, and
-repair.
+=====  ================================================  ==========  ==========
+strip  contents at its least                             least (um)  built (um)
+=====  ================================================  ==========  ==========
+west   activation buffers 16.72, keep-out 2, row feeder  38.72       48.384
+       20
+east   collector 24, keep-out 2, result buffers 16.72    42.72       52.326
+north  weight buffers 84 (the sequencer and ring node    106.00      105.840
+       beside them), keep-out 2, column feeder 20
+south  command, load and unload units and their pins     56.00       65.880
+=====  ================================================  ==========  ==========
 
-Both operand sources meet in the north-west corner, where PE (0, 0) starts
-every block. The activation buffers sit on the west edge at the north end,
-with the row feeder between them and the grid. The weight buffers sit on the
-north edge at the west end, with the column feeder along the grid's north
-edge. Each skew chain runs away from the corner, and the delay stages of a
-lane carry it to its row or column on the way. The drain collector runs down
-the grid's east edge with the result buffers outside it, one beside each tile
-row. A result buffer is 84 um tall against a tile row pitch of 79 um, and the
-column of four reaches about 30 um past the grid.
+At their least the strips give a core of 546.2 x 462.8 um. The floorplan
+counts the synthesized cells, each flop at the size of the scan flop that
+replaces it (5,744 um2), and the macros (121,828 um2 of tiles and 14,013 um2
+of SRAMs). At 53% they need 267,140 um2, so the west, east and south strips
+grow by one margin m, from (546.2 + 2m)(462.8 + m) = 267,140 um2, which gives
+m = 9.6 um. The north strip keeps its height, which the weight buffers set.
+Rounded to sites and rows the core is 565.488 x 472.500 um, and 1.08 um of
+margin around it makes the die 567.648 x 474.660 um (269,440 um2), within the
+specification's outline of 275,000 um2. Macros, cells and taps (390 um2) fill
+53.1% of the core after the floorplan (top_r10). The clock tree, repair and
+hold buffers come on top of that.
+
+The grid and its channels are a hard placement blockage, with a keep-out of
+5 um around each tile, so the channels hold wires only. Both operand sources
+meet in the north-west corner, where PE (0, 0) starts every block. Weight
+buffer 0 sits in that corner, mirrored to face weight buffer 1 across a gap of
+30.3 um centred on the grid's west edge, where the column feeder starts. The
+activation buffers sit on the west edge below them, mirrored to face the row
+feeder between them and the grid. Each skew chain runs away from the corner,
+and the delay stages of a lane carry it to its row or column on the way. The
+drain collector runs down the grid's east edge with the result buffers outside
+it. A result buffer is 84 um tall against a tile row pitch of 77.22 um, so
+the four stand 88 um apart about the grid's middle, and their column reaches
+about 24 um past each end of the grid.
+
+Unit regions keep the control logic where its wires are short:
+
+* the sequencer in the north strip east of the weight buffers, beside the
+  operand buffers that it addresses;
+* the ring node, its reset and the configuration registers at the north edge
+  east of the sequencer, by the ring pins. Left free, the configuration
+  registers followed their tile pins over the whole die;
+* the load unit in the south-west corner by its pins and up the west edge
+  below the activation buffers, along which its bus runs;
+* the command stage and the core reset synchronizers in a fence by the middle
+  pins of the south edge. An inclusive region let the placer pull the stage
+  into the north strip, and the command port's 550 ps then missed by 140 ps.
 
 The command, load, unload and interrupt pins are on the south edge, with load
-at the west end, unload at the east end and command in the middle. The 256-bit
-load bus is pipelined up the west side to the activation and weight buffers.
-The ``core_clk``, ``core_rst_n`` and scan pins are on the south edge too, near
-the middle. The sequencer sits in the north strip east of the weight buffers,
-and the ring node sits at the north edge beside its pins, ``ring_clk``,
-``ring_rst_n`` and ``ring_node_id`` included. Signals use M1 to M7, and M8 and
-M9 carry power only.
+at the west end, unload at the east end and command in the middle, together
+with ``core_clk``, ``core_rst_n``, ``scan_enable``, ``irq_fault`` and the top's
+chains 8 to 11. The ring pins, ``ring_node_id`` and chain 12 are at the north
+edge, east of the sequencer. Chains 0 to 7 enter on the west edge and leave on
+the east edge, at the height of their tile row, because each runs through the
+four tiles of its row. The Khaki-MMA integration notes give the positions.
+Signals use M2 to M7 and clock nets M6 and M7, and M8 and M9 carry power
+only.
 
 Clock, power and timing budgets
 -------------------------------
@@ -383,22 +417,89 @@ Clock, power and timing budgets
 Clock
 ~~~~~
 
-The top's ``core_clk`` tree is a balanced H-tree from the port to the sixteen
-tile clock pins, with separate balanced branches to the SRAMs and to the top's
-own registers. Insertion from the ``core_clk`` port to any flop must stay
-within 595 ps and skew within 100 ps, because the same root feeds the fabric
-and DMA neighbours.
+Insertion from the ``core_clk`` pin to any flop must stay within 595 ps and
+skew within 100 ps, because the same root feeds the fabric and DMA
+neighbours. The top's tree is built by script on the placement in hand, and
+the tree builder only makes the small trees below the taps. It has a trunk
+from the pin to the two halves of the die, a leaf for each tile, and taps
+that carry the top's registers and SRAMs.
 
-=====================================  ======
-part                                   ps
-=====================================  ======
-port to tile clock pins (H-tree)       330
-tile clock pin to its flops            220
-margin                                 45
-insertion limit                        595
-=====================================  ======
+*Trunk.* Two root buffers stand by the ``core_clk`` pin in the south strip.
+One drives the north half up the middle channel on M7. The other drives the
+south half over a turned trunk, out west along the south strip to a turn
+buffer and back to the middle, so that its wire has the delay of the north
+trunk. A wire keeps step with a wire at every corner, where a chain of
+buffers in its place kept step only at SS. The turn's distance is set by
+secant steps until both halves reach their nodes together (177.8 um from the
+middle in top_r10, 0.1 ps apart on the estimate).
 
-The arrival spread between adjacent tiles is planned at 20 ps at most.
+*Tile leaves.* Each half spreads along its strip in an H, through a half
+buffer at the middle and a node buffer between each pair of tile columns, to
+one leaf buffer for each tile, which drives that tile's clock pin over its
+own wire across the grid. Tile rows 0 and 1 are fed from the north strip and
+rows 2 and 3 from the south strip. The tile's clock pin is on its south edge,
+so the wire to row 1 from the north strip is about 152 um and the one to
+row 2 from the south strip about 84 um. Every leaf therefore starts out along
+its strip toward its node by what makes all 16 wires equally long. Each
+leaf's offset is then set from the estimated arrivals by secant steps, until
+every tile pin is within 1.5 ps of the latest one (372.5 ps at SS on the
+estimate in top_r10, with offsets of 38 to 171 um).
+
+*Taps.* Each half's registers and SRAMs hang on a register root of their own
+beside the half buffer, so that their wires load neither the trunk nor the
+leaves. They are split into taps by half (north or south of the grid's
+middle), by side (west of the grid, in the strip above or below it, or east
+of it) and by kind. The registers at the command, load, unload and interrupt
+ports have taps of their own, so that their small trees arrive with the rest
+and the port budgets hold. The feeders' stage gates are copied once for each
+lane group of four lanes (one tile row, or half a tile column), and all
+copies of a group hang on one tap, so the consecutive skew stages of a lane
+share their clock path down to that tap. Each tap is reached along its strip
+through repeaters every 90 um and a number of delay stages that brings its
+mean arrival to the mean arrival at the tiles' registers, the mean tile pin
+plus the middle of the clock tree arcs in the tile's SS view. The counts start
+from a planned 12 ps a stage and then move one stage a round wherever a tap
+lies more than half a stage from the target. Below the taps the lane-group
+gates (ICGx4) drive their registers unbuffered. top_r10 has 23 taps, aimed at
+515.7 ps at SS.
+
+*Estimate and routed trial.* Every balance above is computed on the
+placement estimate, with the clock wires priced at the values of M6 and M7,
+where the router puts them (about 12 ohm/um against the platform's average of
+51). What the estimate still misses is measured on a routed trial. The whole
+tree is built once, routed and extracted, and for each half, tile pin and tap
+the routed arrival less its estimate is kept as an offset. The final tree is
+then built again on the same placement, with each estimate aimed at the
+wanted arrival less its offset, and routed.
+
+The channels carry no supply rails and no taps, so no clock buffer stands in
+them. Every buffer of the tree is placed in the strips around the grid, the
+trunk, halves and leaves at its north and south edges, and is legalized with
+the rest and then fixed. Clock nets are routed on M6 and M7 alone.
+
+=============================================  =========  ===============  =================
+part                                           plan (ps)  built, SS (ps)   from
+=============================================  =========  ===============  =================
+``core_clk`` pin to the tile clock pins        330        372.5            top_r10, estimate
+tile clock pin to its flops, mean              220        167.6            tile_signoff_1
+taps' target (mean arrival at tile registers)             515.7            top_r10, estimate
+flops, earliest and latest                     up to 550  500.1 and 544.7  insertion check,
+                                                                           top_r10
+margin to the limit                            45         50.3
+insertion limit                                595        595
+skew over all flops, limit 100                            44.6 (FF 50.5)   insertion check,
+                                                                           top_r10
+=============================================  =========  ===============  =================
+
+The tile's own tree came out shorter than planned, so the top spends more on
+the way to the tile pins and still stays within the limit. What remains above
+the latest flop is the margin for the spread that the estimate and the
+trial's offsets leave. The arrival spread between adjacent tiles is planned at
+20 ps at most, which is the figure that the tiles' hop hold budget below
+assumes. Flat timing of top_r10 reads 21.3 ps at SS, between u_tile_3_0 and
+u_tile_3_1, and 19.7 ps at FF, and every tile edge holds at FF with at least
+8.2 ps. ``ring_clk`` reaches only the ring node and has a plain tree from the
+tree builder.
 
 Accumulate loop
 ~~~~~~~~~~~~~~~
@@ -451,6 +552,40 @@ the same figures serve all 16 tiles. For setup the SDC gives each hop port
 600 ps outside the tile, the cycle being split as 400 ps in each tile and
 200 ps in the channel.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+Each repair stage leaves a margin over zero slack for what the next stage's
+wires will take away, and the margins shrink as the wires become real. The top
+repairs at SS, TT and FF together, and the tile at SS and FF.
+
+=====  ======================  ==================  ==========  =========
+level  stage                   wires               setup (ps)  hold (ps)
+=====  ======================  ==================  ==========  =========
+tile   clock tree              placement estimate  10          5
+tile   global routing          global routes       5           5
+tile   ECO                     extracted           0           8
+top    repair after placement  global routes       10          none
+top    clock tree              global routes       10          5
+top    ECO                     extracted           5           3
+=====  ======================  ==================  ==========  =========
+
+The tile keeps 5 ps of hold over sign-off at FF, because the top's flat timing
+takes the tile as it is and the hops' hold between tiles rests on it. Its ECO
+asks 8 ps, 3 ps more, because the sign-off's own extraction read the
+shortest paths that much worse than the flow's.
+
+At the top the clock stage's hold margin was 15 ps in top_r9_route2, standing
+in for the gap between the estimate and the extracted wires. That build had
+8,770 ends under the margin and 12,720 hold buffers. With 5 ps at the clock
+stage and feeder gates copied by lane group, the trial database of top_r10
+needed 1,393 hold buffers and its ECO 22 more (top_r10 record). The ECO works
+on the extracted wires with 3 ps, each corner reading them itself. On the
+final database of top_r10 it raised the worst hold from -9.8 ps to +3.4 ps in
+both modes, with setup unchanged at +29.4 ps, and touched 158 nets (the ECO's
+log, on the flow's own extraction). Slew and capacitance are repaired with
+20% margin at the top.
+
 Ports and crossings
 ~~~~~~~~~~~~~~~~~~~
 
@@ -464,13 +599,25 @@ interrupt out                           500 ps
 ring, both ways                         2.25 ns
 ======================================  ====================================
 
-Budgets count from the mean clock arrival at the port registers. The
-uncertainty is 30 ps for setup on ``core_clk``, 150 ps on ``ring_clk``, and
-10 ps for hold on both. The ring and core domains meet only in the request and
-acknowledge handshake, whose data holds still for at least two cycles of the
-capturing clock. Those paths are bounded at one ``core_clk`` period, without a
-hold check. The reset ports are asynchronous and get a bound of one period of
-their clock into their synchronizers.
+Budgets count from the mean clock arrival at the port registers, so the block
+keeps the rest of the cycle, less the 30 ps of setup uncertainty. A command
+input has 1,000 - 550 - 30 = 420 ps from its pin to its register, the load and
+unload ports 570 ps and the interrupt output 470 ps. The port registers hang
+on taps of their own so that they stay near that mean arrival. The sign-off
+allows them 50 ps from it at the top and 30 ps in the tile.
+
+In the tile, the cycle of a hop is shared as 400 ps in each tile and 200 ps in
+the channel, so each hop port sees 600 ps outside. The tile's reset comes from
+one register of the top beside the tile and has 400 ps outside, and the bypass
+and injection inputs, which cross the grid from the configuration registers,
+have 700 ps.
+
+The uncertainty is 30 ps for setup on ``core_clk``, 150 ps on ``ring_clk``,
+and 10 ps for hold on both. The ring and core domains meet only in the request
+and acknowledge handshake, whose data holds still for at least two cycles of
+the capturing clock. Those paths are bounded at one ``core_clk`` period,
+without a hold check. The reset ports are asynchronous and get a bound of
+1,000 ps into their synchronizers, also without a hold check.
 
 Power
 ~~~~~
@@ -479,11 +626,31 @@ Static IR drop is at most 2% per rail, and the drops of the two levels add.
 The tile keeps 0.5%, and the top, whose currents cross the whole die, keeps
 1.5%. The analysis takes 9 mW for each 256x256 and 5 mW for each 256x128 SRAM.
 
-We assume that the top is fed like a flip-chip block. Each feed is a pad-sized
-stretch of M9 strap, about 16 um long, on a 50 um pitch per rail. Single-point
-feeds at that pitch read about 2.7% at our estimated density of 1.6 W/mm2, so
-we do not use them. The north-west corner, with four SRAMs (28 mW) and both
-feeder origins, is the first place to check.
+The top's grid has cell rails on M1 and M2 and a mesh on M5 and M6 that stops
+at the tiles, which own M1 to M6. M7, M8 and M9 run over everything, and M9 is
+the supply pin layer. Each tile's M6 straps are joined from M7, and each SRAM's
+M4 rails from the M5 straps that cross it. The keep-out around the tiles
+covers the channels, so no supply wire on M1 to M6 stands in the way of the
+hops.
+
+======  =============================  ==========  ===================
+layer   extent                         width (um)  pitch per rail (um)
+======  =============================  ==========  ===================
+M1, M2  cell rails, outside the tiles  0.018       along the rows
+M5      mesh, outside the tiles        0.12        5.4
+M6      mesh, outside the tiles        0.288       5.4
+M7      over the whole core            0.544       10.8
+M8      over the whole core            1.5         5.0
+M9      over the whole core, north to  2.0         50
+        south, the supply pins
+======  =============================  ==========  ===================
+
+We assume that the top is fed like a flip-chip block, from bumps on a 50 um
+grid for each rail, the VSS grid 25 um off the VDD grid in both directions.
+Each bump feeds a pad-sized stretch of 16 um of the M9 strap below it.
+Single-point feeds at that pitch read about 2.7% at our estimated density of
+1.6 W/mm2, so we do not use them. The north-west corner, with four SRAMs
+(28 mW) and both feeder origins, is the first place to check.
 
 Scan and test
 -------------
