@@ -54,6 +54,11 @@ report_eco before
 remove_fillers
 set before [net_pins $block]
 global_route -start_incremental
+# Slew and capacitance on the extracted wires, since a long net behind a
+# rebuffer came 19 ps over the clock-path slew limit at sign-off
+read_constraints func
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
 # Hold in the flow mode, which times the scan paths too, then in the
 # functional mode, and setup in the functional mode, whose paths the 10 ns
 # of the shift mode never bind
@@ -63,6 +68,30 @@ read_constraints func
 repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options {repair_timing -hold}]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options {repair_timing -hold}]
+
+# Input ports
+# Sign-off counts an input's minimum delay from the early arrival at the
+# reference register that the port budget names, where this timer counts it
+# from the late one. The command inputs then read 6 ps more hold here than at
+# sign-off (+3.4 against -2.8 ps at FF), so ends behind an input get one
+# buffer each until they meet a margin that covers the difference.
+for {set round 0} {$round < 3} {incr round} {
+  set ends {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -corner ff \
+      -group_path_count 2000 -endpoint_path_count 1 -slack_max $eco_port_hold_margin] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  puts "eco: round $round, [llength $ends] ends behind inputs under $eco_port_hold_margin ps of hold"
+  if {![llength $ends]} {
+    break
+  }
+  set count 0
+  foreach end [lsort -unique $ends] {
+    insert_buffer -buffer_cell $eco_port_hold_buffer -load_pins [get_pins $end] \
+      -buffer_name eco_port_hold_$round -net_name eco_port_hold_$round
+    incr count
+  }
+}
 detailed_placement
 check_placement
 

@@ -158,6 +158,9 @@ set hold_margin       5
 # margins of the ECO on extracted wires, in ps
 set eco_hold_margin   3
 set eco_setup_margin  5
+# hold margin behind input ports, for the sign-off's reading of their budgets
+set eco_port_hold_margin 12
+set eco_port_hold_buffer BUFx2_ASAP7_75t_L
 
 # routing and extraction
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
