@@ -147,7 +147,7 @@ clock. In scan shift both clocks run at 100 MHz, each from its pin.
 
 The figures come from the flat clock check (scripts/insertion_delay.tcl, run
 as the Makefile's ``checks`` target runs it) on the routed netlists and SPEF
-of top_r10 and of the tile. They are late arrivals from the ``core_clk`` pin,
+of top_r10 and of the tile (run record top_checks_2). They are late arrivals from the ``core_clk`` pin,
 with the constraints' port driver and 5% derate, over 97,495 flops (86,640 of
 them in the tiles) and the 8 SRAM clock pins. Skew is taken over the flops
 alone, because the tree may clock the SRAMs early.
@@ -155,9 +155,9 @@ alone, because the tree may clock the SRAMs early.
 =================  ==========================  =================  =======
 corner             flops, earliest and latest  SRAM clock pins    skew
 =================  ==========================  =================  =======
-SS, 0.63 V, 100 C  500.1 and 544.7 ps          492.4 to 533.4 ps  44.6 ps
+SS, 0.63 V, 100 C  474.3 and 536.4 ps          see top_checks_2   62.2 ps
 TT, 0.70 V, 25 C   not run                     not run            not run
-FF, 0.77 V, 0 C    326.7 and 377.3 ps          318.7 to 363.2 ps  50.5 ps
+FF, 0.77 V, 0 C    314.8 and 369.7 ps          see top_checks_2   54.9 ps
 limit              595 ps                      595 ps             100 ps
 =================  ==========================  =================  =======
 

@@ -496,7 +496,8 @@ the way to the tile pins and still stays within the limit. What remains above
 the latest flop is the margin for the spread that the estimate and the
 trial's offsets leave. The arrival spread between adjacent tiles is planned at
 20 ps at most, which is the figure that the tiles' hop hold budget below
-assumes. Flat timing of top_r10 reads 21.3 ps at SS, between u_tile_3_0 and
+assumes. Flat timing of top_r10 reads 9.3 ps at SS and 16.8 ps at FF
+(top_checks_2); an earlier build read 21.3 ps at SS, between u_tile_3_0 and
 u_tile_3_1, and 19.7 ps at FF, and every tile edge holds at FF with at least
 8.2 ps. ``ring_clk`` reaches only the ring node and has a plain tree from the
 tree builder.

@@ -18,3 +18,11 @@ top_r9_route,2026-12-24,top,sign-off subset (slack electrical clocks),18.7,0,-33
 top_r9_route2,2026-12-24,top,sign-off subset (slack electrical clocks),39.0,0,-1.5,0,0,,"three corners in every repair and buffers on all ports: electrical passes; hold -1.5 ps at FF on 5 command inputs; top flops to 604 ps and adjacent tiles 33.7 ps at the estimate; clocks not finished"
 top_checks_1,2026-12-24,top,own checks on the first routed top,60.1,0.0,22.2,0,not run,,flat: loop +60.1 ps all 16; hop hold +22.2 ps FF; arrival spread 38.9 ps (20 planned); insertion 556.7 ps; skew 107.5 ps (limit 100)
 top_signoff_1,2026-12-24,top,sign-off (first routed build),18.7,0,-33.8,0,see record,,whole run: bench coverage mutants gatesim crossings lvs ir pass; structure (unread cmd bits) electrical (slew 341.6 ps port buffers) slack (hold FF) clocks (load port registers 58.4 ps) record (no top row) fail; drc routing levels goals pass; IR VDD 1.50%
+top_r10_a,2026-12-24,top,final (own session),19.9,0,3.2,0,0,,"gate copies per lane group, scan by tap, equal leaves, stages and turn from estimates, one routed trial, ECO: hold buffers 12,720 to 1,415; adjacent tiles 22.6 ps SS"
+ir_r10_b,2026-12-24,top,sign-off subset (ir),,,,,,,"M8 straps at 5 um pitch and 1.5 um, M9 at 2.0 um: IR VDD 1.06% and VSS 0.82% against 1.5% (1,877 s)"
+top_r10_c,2026-12-24,top,sign-off subset (slack electrical clocks structure placement),32.5,0,3.2,0,0,7433,"tap stages by one-stage steps; slack, electrical and clocks pass (port registers within 50 ps); adjacent tiles 18.8 ps at the pins, 21.3 ps flat"
+top_r10,2026-12-24,top,final (own checks),61.0,0,1.3,0,0,7506,"clock buffers join their unit region, chains end by their outputs, clock rows kept free: adjacent tiles 9.3 ps SS and 16.8 ps FF flat, skew 62.2 ps, insertion 536.4 ps, 1,453 hold buffers"
+tile_signoff_2,2026-12-24,tile,sign-off (clean make signoff),12.4,0,7.3,0,0,4321.6,"SIGNOFF PASS on commit 0460d25, the bench with the R14 case; figures as tile_signoff_1"
+top_signoff_2,2026-12-24,top,sign-off (clean make signoff),69.4,0,-2.8,0,0,7506.5,"SIGNOFF FAIL on commit 0460d25: 26 pass; hold at FF -2.8 ps on 5 command inputs, slew 338.9 ps on one pin; IR 1.06%; power 250.3 mW at TT"
+top_r10_eco,2026-12-24,top,sign-off subset (slack electrical),70.7,0,0.5,0,0,,"ECO of commit ecddbb8 (port hold margin, slew repair): slack passes at every corner and mode; slew 338.9 ps on rebuffer7910/A remains"
+top_r10_wide,2026-12-24,top,sign-off subset (slack electrical),68.6,0,0.4,0,0,,"82 nets over 250 um on wires of twice the width: rebuffer7910 fixed but two other pins at 351 ps; not kept"

@@ -45,27 +45,70 @@ Fixes
   the routed database repairs hold on extracted wires with 3 ps, each
   corner reading the extracted wires itself.
 
+Builds
+------
+
+=============  ====================================================================
+build          what changed
+=============  ====================================================================
+top_r10_a      the structure above on the placement of top_r9_route2, balance
+               on the placement estimate, one routed trial
+top_r10_b      fresh synthesis, the M8 and M9 straps of the grid change below
+top_r10_c      tap stages set by one-stage steps, where counts from each tap's
+               own stage delay had left two taps 45 ps late
+top_r10        clock buffers join the unit region they stand in (the legalizer
+               had moved the leaf of u_tile_3_1 22 um out of the load unit's
+               region, 20 ps early); each scan chain ends on the flop that
+               location order ends on (scan_out[10] had missed its budget by
+               9 ps); a soft blockage keeps the clock rows of the strips free
+=============  ====================================================================
+
 Results
 -------
 
-From the extracted wires of the trial database (run directory top_c1, final
-pass after one trial, before the ECO):
+Figures on extracted wires, the pins and flops from a timing session a
+corner, the skew and spread from the project's flat checks
+(scripts/insertion_delay.tcl and scripts/flat_timing.tcl):
 
-================================  ===============  ===============
-figure                            top_r9_route2    this run
-================================  ===============  ===============
-tile pins, SS (ps)                291.0 to 334.3   327.5 to 350.7
-tile pins, FF (ps)                197.1 to 242.6   226.1 to 258.5
-adjacent tiles, SS / FF (ps)      28.5 / 32.6      22.6 / 22.2
-top flops, SS (ps)                464.1 to 555.9   485.1 to 517.6
-hold buffers                      12,720           1,393 (+22 ECO)
-worst setup / hold, func (ps)     +31.0 / +2.3     +19.9 / +3.2
-================================  ===============  ===============
+================================  ===============  ===============  ===============
+figure                            top_r9_route2    top_r10_a        top_r10
+================================  ===============  ===============  ===============
+tile pins, SS (ps)                291.0 to 334.3   327.5 to 350.7   337.9 to 352.8
+tile pins, FF (ps)                197.1 to 242.6   226.1 to 258.5   236.4 to 258.7
+adjacent tiles, pins, SS / FF     28.5 / 32.6      22.6 / 22.2      9.6 / 16.3
+adjacent tiles, flat, SS / FF     38.9 (r9)        21.3 (r10_c)     9.3 / 16.8
+top flops, SS (ps)                464.1 to 555.9   485.1 to 517.6   467.7 to 519.7
+insertion, SS / FF (ps)           556.7 (r9)                        536.4 / 369.7
+skew over all flops, SS / FF      107.5 (r9)                        62.2 / 54.9
+hold buffers                      12,720           1,415            1,453
+top cell area (um2)               8,259            7,433 (r10_c)    see top_signoff_2
+worst setup / hold, func (ps)     +31.0 / +2.3 *   +19.9 / +3.2     +61.0 / +1.3
+================================  ===============  ===============  ===============
 
-The taps' trees are tight (2 to 15 ps each on the routed trial), so what is
-left of the top flops' spread is between taps. The adjacent-tile spread is
-still over the planned 20 ps at u_tile_3_1, whose leaf the legalizer moved
-22 um nearer its pin in the crowded south strip; balancing on legal places
-in each round did not converge and was not kept. A global-route estimate
-for the balance moved single nets between layers from round to round and
-left 30 ps; it was not kept either.
+The r9 column of the flat figures is the first routed build (top_checks_1).
+(*) The sign-off's subset run read -1.5 ps of hold at FF on top_r9_route2;
+the session here reads the extracted wires once for its one corner.
+At TT with every net toggling at 0.1 per cycle, the top's own cells read
+54.0 mW on top_r9_route2 and 54.9 mW on top_r10_c: the copied gates and tap
+stages add 1.8 mW of clock power, and the hold buffers that went save 1.0 mW
+of logic. The tiles carry no power in their views and are not in either
+figure; the workload's power at TT is in the sign-off run's record.
+
+The taps' trees are tight on the routed build (2 to 15 ps each), and the
+estimate that each tap was aimed at came within 3 ps of its routed mean on
+top_r10_b, except where the stage count was off, which top_r10_c fixed. A
+global-route estimate for the balance moved single nets between layers from
+round to round and left 30 ps; balancing on legal places in every round did
+not converge. Neither was kept.
+
+Power grid
+----------
+
+The static drop on VDD read exactly the top's 1.5% share on the first routed
+build, worst between the bumps, where the current runs sideways through the
+M8 and M9 straps. M8 now has twice the straps (5 um pitch) at 1.5 um, against
+1.6 um at 10 um, and M9 straps are 2.0 um wide against 1.6. 2.0 um is the
+widest that the grid generator takes on M8 and M9, and 1.5 um keeps M8 at the
+1 um spacing that wires of the die's length need. The sign-off's IR check on
+top_r10_b (subset run, 1,877 s) reads VDD 1.06% and VSS 0.82%, worst at the
+weight SRAM u_wgt_buf_0 in the north-west corner, 29% under the share.

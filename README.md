@@ -7,70 +7,75 @@ of one hardened tile (`mma_tile`, 4 x 8 PEs and a spare column) under a top
 (`khaki_mma`) with eight SRAMs, operand feeders, a residue-checking drain
 collector, a sequencer and a configuration ring node.
 
-![The routed tile](doc/images/mma_tile_routed.png)
+![The routed top](doc/images/khaki_mma_routed.png)
 
-**Status: not signed off.** The tile has a SIGNOFF PASS from a whole run of
-the sign-off command (run tile_signoff_1, commit 5b660dd). The top is routed
-with a planned clock trunk and has a GDS; its sign-off subset misses hold at
-FF by 1.5 ps on five command inputs, and two clock figures of the
-specification's clock plan are missed, so the design as a whole is not
-signed off. RTL freeze is declared at commit 9a72303.
+The picture is drawn by `flow/top/picture.tcl` from the routed top.
+
+**Status: not signed off.** The tile has SIGNOFF PASS from a whole run of
+`make signoff` on a clean checkout (tile_signoff_2, commit 0460d25). The
+top's whole run in the same make (top_signoff_2) passed 26 checks and failed
+two: hold at FF by 2.8 ps on five command inputs, and slew on one pin. The
+ECO of commit ecddbb8 mends the hold (the subset run top_r10_eco passes
+slack at every mode and corner), and the slew miss stands in
+`signoff/pending`. No whole run of the top has been made on the final
+commit. The project's own checks pass on the final layout (top_checks_2).
+RTL freeze is at commit 9a72303.
 
 ## Targets and results
 
-Figures of the tile come from its passing sign-off run `tile_signoff_1`
-(layout of `tile_route_3`); figures of the top from the runs named in the
-last column (records in `runs/`).
+Tile figures come from tile_signoff_2 and top figures from top_signoff_2
+(the clean build top_r10, commit 0460d25), except where the run named is a
+later one on the same layout with the ECO of commit ecddbb8. Records are in
+`runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, setup | 1.0 GHz | tile +12.4 ps; top +39.0 ps | tile_signoff_1, top_r9_route2 |
-| hold at FF | 0 ps | tile +7.3 ps; top **-1.5 ps** on 5 of 27,555 ends | tile_signoff_1, top_r9_route2 |
-| accumulate loop, each of the 16 instances, flat | 0 ps | +60.1 ps in every instance | top_checks_1 |
-| operand hop, each instance, flat | 0 ps | +231.6 ps worst | top_checks_1 |
-| hold at tile edges, flat, FF | 0 ps | +22.2 ps worst of 36 edges | top_checks_1 |
-| clock arrival spread, adjacent tiles | 20 ps planned | **38.9 ps**, rows 1 and 2 | top_checks_1 |
-| insertion delay, core_clk port to any flop | at most 595 ps | 556.7 ps | top_checks_1 |
-| clock skew over all flops | at most 100 ps | tile 13 ps; top **107.5 ps** | tile_signoff_1, top_checks_1 |
-| throughput, K = 256, weights used 4 times | 480 of 512 MACs a cycle | 495.5 (block period 262) | bench run workload |
-| same, hand-over stretched by 8 cycles | 480 | 482.8 | bench run handover |
-| tile cells | 26,000 planned, 52,000 locked | 25,934 synthesized, 27,879 placed | tile_signoff_1 |
-| top cells of its own | 17,000 planned, 34,000 locked | about 32,000 synthesized, 61,546 placed | top_checks_1 |
-| tile utilization, outline | 58%, about 1.6:1 | 60.2% routed, 110.2 x 69.1 um (1.59:1) | tile_signoff_1 |
-| top utilization, channels | 53%, at most 10 um | 53.6%, 8.0 to 8.1 um | top_r9 |
-| SLVT share | at most 35% a level | tile 0.7%, top 7.3% | top_checks_1 |
-| port registers against the mean arrival | 30 ps tile | tile 7.3 ps | tile_signoff_1 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.16% (VDD), 0.14% (VSS); top 1.50% (VDD), 1.05% (VSS), an estimate on the SRAMs' stated power | tile_signoff_1, top_signoff_1 |
-| DRC, LVS, routing | clean | tile clean (deck on 36 of 84 windows); top clean (deck on 548 of 2,736 windows) | tile_signoff_1, top_signoff_1, top_r9_route2 |
-| power, workload at TT | | tile 9.2 mW | tile_signoff_1 |
-| scan shift through every chain | pass | pass, 13 chains at the top, 2 in the tile | top_checks_1 |
+| core clock, SS 0.63 V 100 C, 5% OCV, setup | 1.0 GHz | tile +12.4 ps; top +70.7 ps | tile_signoff_2, top_r10_eco |
+| hold, every corner and mode | 0 ps | tile +7.3 ps; top +0.5 ps, at TT (was -2.8 ps at FF before the ECO fix) | tile_signoff_2, top_r10_eco, top_signoff_2 |
+| slew, capacitance | Liberty and SDC limits | tile pass; top **338.9 ps on one pin** against 320 | top_signoff_2, top_r10_eco |
+| accumulate loop, each of the 16 instances, flat | 0 ps | +60.1 ps in every instance | top_checks_2 |
+| operand hop, each instance, flat | 0 ps | +245.5 ps in every instance | top_checks_2 |
+| inside each instance, flat, setup SS / hold FF | 0 ps | +60.1 / +8.1 ps in every instance | top_checks_2 |
+| hold at tile edges, flat, FF | 0 ps | +4.8 ps worst | top_checks_2 |
+| clock arrival spread, adjacent tiles, SS / FF | 20 ps | 9.3 / 16.8 ps | top_checks_2 |
+| insertion delay, core_clk to any flop or SRAM, SS / FF | 595 ps | 536.4 / 369.7 ps | top_checks_2 |
+| clock skew over all flops, SS / FF | 100 ps | 62.2 / 54.9 ps | top_checks_2 |
+| port registers against their mean arrival | 30 ps tile, 50 ps top | tile 7.3 ps, top 18.7 ps | tile_signoff_2, top_signoff_2 |
+| throughput, K = 256, weights used 4 times | 480 of 512 MACs a cycle | 495.5 (482.8 with the hand-over stretched) | top_signoff_2 |
+| tile cells | 26,000 planned | 25,934 synthesized, 27,879 placed | tile_signoff_2 |
+| top cells of its own | 17,000 planned | 33,556 synthesized, 50,372 placed (448,445 at all levels) | top_signoff_2 |
+| outline | 7,700 and 275,000 um2 | tile 7,614 um2 (110.2 x 69.1 um), top 269,440 um2 | tile_signoff_2, top_signoff_2 |
+| utilization, channels | 58% tile, 53% top, channels at most 10 um | 60.2%, 53.8%, channels 8.0 to 8.1 um | tile_signoff_2, top_signoff_2 |
+| SLVT share | at most 35% a level | tile 0.7%, top 9.0% | top_checks_2 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.16%; top 1.06% (VDD), 0.82% (VSS), an estimate on the SRAMs' stated power | tile_signoff_2, top_signoff_2 |
+| hold buffers at the top | about one for nine flops | 1,453 for 10,855 flops (12,720 before) | top_r10 |
+| DRC, LVS, routing | clean | clean at both levels (deck on part of the die) | tile_signoff_2, top_signoff_2 |
+| power, workload at TT | | tile 9.2 mW; top 250.3 mW, 218.2 of it in tiles and SRAMs | tile_signoff_2, top_signoff_2 |
+| scan shift through every chain | pass | pass, 13 chains at the top, 2 in the tile | top_checks_2 |
 
-The tile's recorded sign-off figures are in `runs/signoff.csv`, and the table
-of all runs in `runs/runs.csv`.
+`runs/signoff.csv` holds the figures of the last whole runs, and
+`runs/runs.csv` the table of all runs.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure.
-
-- Hold at FF on five command inputs of the top, -1.5 ps (top_r9_route2). The
-  next ECO stage adds margin at the command stage.
-- The arrival spread between tile rows 1 and 2 (38.9 ps against the planned
-  20) and the skew over all flops (107.5 ps against 100) come from the seam
-  between the clock tree's two halves; the south half's turned wire is to be
-  lengthened by the difference (runs/top_checks_1.rst). Every hop across the
-  seam holds with 92 ps.
-- The whole sign-off run of the top on its final build has not run. The
-  whole run on the first routed build (runs/top_signoff_1.rst) passes 24
-  checks, DRC, LVS, routing, IR drop, coverage, mutants and gate-level
-  simulation among them, and fails structure (since answered), electrical
-  and hold (both better on the final build), the load port's register
-  spread (58.4 ps against 50) and record (no top row yet). IR drop on VDD sits exactly at the top's 1.5% share.
-- The tile's whole run predates the testbench's case for review finding R14
-  (commit b56581a); it is to be repeated with the top's.
-- The SRAMs have no GDS in the kit, so the top's GDS holds their abstracts
-  only, and figures that rest on their typical-only views are estimates.
-- Mutant survivors that no port-level test reaches are listed with their
-  reasons in runs/top_function_1.rst.
+- Slew of 338.9 ps against 320 ps at `rebuffer7910/A`, whose 340 um net
+  crosses the tile grid on M7 with no place for a buffer. The layout's timer
+  reads 251 ps there, so its repair sees nothing. Wide wires on long nets
+  mended it and broke two others (top_r10_wide); routing such nets through
+  a strip with repeaters was not tried. Listed in `signoff/pending`.
+- No whole run of the top on the final commit; the ECO's hold fix is shown
+  by a subset run only.
+- The released LEF and Liberty views are not yet committed in `views/`, so
+  the configurations name no `[[rebuilt]]` view; `make release-views`
+  builds them. The Liberty, abstract and hand-off SDC checks passed on
+  earlier builds, not on the final one.
+- The lock check reads N/A in a clean checkout outside the folder that
+  holds the locked limits; CI runs it in place.
+- The SRAMs have no GDS in the kit, so the top's GDS holds their abstracts,
+  and figures that rest on their typical-only views are estimates.
+- The testbench's check for review finding R16 sees a stray acknowledge
+  only through the next write's read-back, and the next access is always a
+  write.
 
 ## RTL freeze
 
@@ -85,16 +90,15 @@ The test command, run by CI on a clean checkout, is
 
     .ci/run
 
-On commit 3f963e6 it passed in 17 minutes. It runs the sign-off command's
-lock, design and bench checks at both levels
-(mutants once the bench passes), synthesis and the flow through placement of
+On commit 3f963e6 it passed in 17 minutes, before coverage joined it (about 2 minutes more). It runs the sign-off command's
+lock, design, bench, coverage and mutant checks at both levels, synthesis and the flow through placement of
 the tile with an equivalence proof of the placed netlist, early sign-off at
 both levels, the top through placement, and the project's floorplan check.
 
 `make tile` and `make top` build the levels stage by stage into `build/`, and a
 stage reruns only when the content of its inputs changes. `make signoff` runs
 the sign-off command on the tile and then the top, and the project's own
-checks; `make handoff` gathers the GDS, LEF, Liberty, netlist, SPEF and SDC
+checks (`make signoff SIGNOFF_RELEASE=--release` applies the release bars); `make handoff` builds the GDS, LEF, Liberty, netlist, SPEF and SDC
 of each level for chip integration.
 
 The project needs these installed tools: the machine's `signoff` command,
