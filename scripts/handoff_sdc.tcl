@@ -1,4 +1,4 @@
-# Hand-off SDCs of both levels, with every helper value resolved on the routed layout
+# Hand-off SDCs of both levels, with every value of the sign-off SDC procedures resolved on the routed layout
 #
 #   HANDOFF_DIR=build/handoff openroad -no_init -threads 4 -no_splash -exit scripts/handoff_sdc.tcl
 #
