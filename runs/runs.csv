@@ -26,3 +26,4 @@ tile_signoff_2,2026-12-24,tile,sign-off (clean make signoff),12.4,0,7.3,0,0,4321
 top_signoff_2,2026-12-24,top,sign-off (clean make signoff),69.4,0,-2.8,0,0,7506.5,"SIGNOFF FAIL on commit 0460d25: 26 pass; hold at FF -2.8 ps on 5 command inputs, slew 338.9 ps on one pin; IR 1.06%; power 250.3 mW at TT"
 top_r10_eco,2026-12-24,top,sign-off subset (slack electrical),70.7,0,0.5,0,0,,"ECO of commit ecddbb8 (port hold margin, slew repair): slack passes at every corner and mode; slew 338.9 ps on rebuffer7910/A remains"
 top_r10_wide,2026-12-24,top,sign-off subset (slack electrical),68.6,0,0.4,0,0,,"82 nets over 250 um on wires of twice the width: rebuffer7910 fixed but two other pins at 351 ps; not kept"
+signoff_run_3,2026-12-24,both,sign-off (clean make signoff),,,,,,,"commit ecddbb8: tile SIGNOFF PASS again; the top's run was killed (exit 137) after 19 of its checks had passed, with a subset run and own checks beside it; no verdict"

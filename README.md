@@ -64,7 +64,9 @@ later one on the same layout with the ECO of commit ecddbb8. Records are in
   mended it and broke two others (top_r10_wide); routing such nets through
   a strip with repeaters was not tried. Listed in `signoff/pending`.
 - No whole run of the top on the final commit; the ECO's hold fix is shown
-  by a subset run only.
+  by a subset run only. A second clean `make signoff` (commit ecddbb8) gave
+  the tile SIGNOFF PASS again, and its top run was killed (exit 137) while
+  other runs shared the machine, with no verdict.
 - The released LEF and Liberty views are not yet committed in `views/`, so
   the configurations name no `[[rebuilt]]` view; `make release-views`
   builds them. The Liberty, abstract and hand-off SDC checks passed on
