@@ -571,5 +571,6 @@ repair_timing -hold -hold_margin $hold_margin {*}[tool_options {repair_timing -h
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
+check_spans $block $build_dir/3_6_detail_place.spans
 
 save_stage [env_or CLOCK_STAGE_NAME 4_cts]

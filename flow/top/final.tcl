@@ -4,6 +4,7 @@ source [file dirname [info script]]/setup.tcl
 read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints func
+check_spans [ord::get_db_block] $build_dir/3_6_detail_place.spans
 
 # Written ahead of the extraction, which drops the router's patches
 save_stage 6_final

@@ -77,7 +77,8 @@ set south_strip_height 56.0
 set sram_gap           4.0
 set sram_halo          2.0
 set tile_halo          [expr {$channel / 2.0 + 1.0}]
-set crossing_buffer    BUFx12f_ASAP7_75t_SL
+set crossing_driver    BUFx16f_ASAP7_75t_SL
+set crossing_receiver  BUFx12f_ASAP7_75t_SL
 set crossing_pitch     1.0
 
 # floorplan: unit regions

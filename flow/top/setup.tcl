@@ -1,6 +1,7 @@
 # Libraries, corners and constraints shared by the top's stages
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/crossings.tcl
 set_thread_count $threads
 
 # Options that only the layout tool's own commands take, kept with the tools
