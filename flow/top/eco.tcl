@@ -12,14 +12,40 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
+# The wires are extracted by OpenROAD's extractor with the platform's rules,
+# in a process of its own on a DEF of the current database. The layout tool's
+# own extractor splits long wires finely and read the far-end slew of the
+# long crossing nets 24 to 39% under sign-off's reading at equal R and C
+# totals, so the repair below saw nothing to mend on exactly those nets.
+set extract_script [file join [file dirname [info script]] extract.tcl]
 proc extracted_timing {name} {
-  global build_dir extraction_rules corners
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $build_dir/$name.spef
+  global build_dir corners threads extract_script
+  set def_file $build_dir/$name.def
+  set spef_file $build_dir/$name.spef
+  file delete $spef_file
+  write_def $def_file
+  set ::env(EXTRACT_DEF) $def_file
+  set ::env(EXTRACT_SPEF) $spef_file
+  exec openroad -threads $threads -no_splash -exit $extract_script >& $build_dir/$name.extract.log
+  file delete $def_file
+  if {![file exists $spef_file]} {
+    error "the extraction wrote no $spef_file"
+  }
   foreach corner $corners {
-    read_spef -corner $corner $build_dir/$name.spef
+    read_spef -corner $corner $spef_file
   }
   read_constraints
+}
+
+# Instances that the repairs must leave as they are: the crossing buffers
+proc fixed_instances {block} {
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      dict set found [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $found
 }
 
 # Each net's pins, with their cells and places, to find the nets that an edit touched
@@ -53,6 +79,7 @@ report_eco before
 
 remove_fillers
 set before [net_pins $block]
+set fixed_before [fixed_instances $block]
 global_route -start_incremental
 # Slew and capacitance on the extracted wires, since a long net behind a
 # rebuffer came 19 ps over the clock-path slew limit at sign-off
@@ -98,9 +125,14 @@ check_placement
 # Wires of the touched nets are taken up and routed again.
 set after [net_pins $block]
 set touched 0
+set spans_touched {}
 dict for {name members} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $members} {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    if {[$net isDoNotTouch]} {
+      lappend spans_touched $name
+    }
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
@@ -108,6 +140,24 @@ dict for {name members} $after {
   }
 }
 puts "eco: $touched nets touched"
+
+# Crossing buffers
+# The repairs skip dont_touch cells and nets, but detailed placement moves any
+# cell that is not locked. A crossing buffer or span net that changed anyway
+# stops the ECO here, so that the crossing plan is mended instead.
+set fixed_after [fixed_instances $block]
+set changed {}
+dict for {name place} $fixed_before {
+  if {![dict exists $fixed_after $name] || [dict get $fixed_after $name] ne $place} {
+    lappend changed $name
+  }
+}
+if {[llength $changed]} {
+  error "the ECO moved or resized dont_touch instances: [join $changed {, }]"
+}
+if {[llength $spans_touched]} {
+  error "the ECO changed the pins of dont_touch nets: [join $spans_touched {, }]"
+}
 global_route -end_incremental
 
 set bottom_layer [lindex [split $signal_layers -] 0]
@@ -131,5 +181,48 @@ check_placement
 
 extracted_timing 5_3_eco.after
 report_eco after
+
+# Span nets
+# The repairs leave dont_touch nets alone, so a span net still over the slew
+# limit here has to be mended in the crossing plan. Every violator that the
+# timer counts must be read from its report.
+set span_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    set name [$net getName]
+    set pins [concat [get_pins -quiet -of_objects [get_nets $name]] \
+      [get_ports -quiet -of_objects [get_nets $name]]]
+    if {[llength $pins] != [llength [$net getITerms]] + [llength [$net getBTerms]]} {
+      error "the timer finds [llength $pins] pins on dont_touch net $name"
+    }
+    foreach pin $pins {
+      dict set span_pins [get_full_name $pin] $name
+    }
+  }
+}
+set spans_over {}
+foreach mode {func shift} {
+  read_constraints $mode
+  set slew_report $build_dir/5_3_eco.slew_$mode.rpt
+  report_check_types -max_slew -violators > $slew_report
+  set report [open $slew_report]
+  set count 0
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+ \(VIOLATED\)$} $line -> pin slew]} {
+      incr count
+      if {[dict exists $span_pins $pin]} {
+        lappend spans_over "[dict get $span_pins $pin] ($pin, $slew ps, $mode)"
+      }
+    }
+  }
+  close $report
+  if {$count != [sta::max_slew_violation_count]} {
+    error "$slew_report lists $count slew violations where the timer counts [sta::max_slew_violation_count]"
+  }
+  puts "eco: $mode mode, $count pins over the slew limit, [dict size $span_pins] span pins checked"
+}
+if {[llength $spans_over]} {
+  error "span nets over the slew limit, to be mended in the crossing plan: [join $spans_over {, }]"
+}
 
 save_stage 5_3_eco

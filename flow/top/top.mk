@@ -113,7 +113,7 @@ top-route: $(TOP_BUILD)/5_3_eco.odb
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_cts.odb flow/top/route.tcl $(TOP_SETUP)
 	$(call top_layout,flow/top/route.tcl,$(TOP_BUILD)/5_route.log)
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl $(TOP_SETUP)
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/extract.tcl $(TOP_SETUP)
 	$(call top_layout,flow/top/eco.tcl,$(TOP_BUILD)/5_3_eco.log)
 
 # Final database, netlist, parasitics and GDS. The platform ships no layout
