@@ -12,25 +12,14 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
-# The wires are extracted by OpenROAD's extractor with the platform's rules,
-# in a process of its own on a DEF of the current database. The layout tool's
-# own extractor splits long wires finely and read the far-end slew of the
-# long crossing nets 24 to 39% under sign-off's reading at equal R and C
-# totals, so the repair below saw nothing to mend on exactly those nets.
-set extract_script [file join [file dirname [info script]] extract.tcl]
+# The wires are extracted by OpenROAD's extractor (see setup.tcl), since the
+# layout tool's own read the far-end slew of the long crossing nets 24 to
+# 39% under sign-off's reading and the repair below saw nothing to mend on
+# exactly those nets.
 proc extracted_timing {name} {
-  global build_dir corners threads extract_script
-  set def_file $build_dir/$name.def
+  global build_dir corners
   set spef_file $build_dir/$name.spef
-  file delete $spef_file
-  write_def $def_file
-  set ::env(EXTRACT_DEF) $def_file
-  set ::env(EXTRACT_SPEF) $spef_file
-  exec openroad -threads $threads -no_splash -exit $extract_script >& $build_dir/$name.extract.log
-  file delete $def_file
-  if {![file exists $spef_file]} {
-    error "the extraction wrote no $spef_file"
-  }
+  extract_wires $build_dir/$name $spef_file
   foreach corner $corners {
     read_spef -corner $corner $spef_file
   }
@@ -224,5 +213,6 @@ foreach mode {func shift} {
 if {[llength $spans_over]} {
   error "span nets over the slew limit, to be mended in the crossing plan: [join $spans_over {, }]"
 }
+check_spans $block $build_dir/3_6_detail_place.spans
 
 save_stage 5_3_eco

@@ -6,12 +6,10 @@ set ::clock_tree_built 1
 read_constraints func
 check_spans [ord::get_db_block] $build_dir/3_6_detail_place.spans
 
-# Written ahead of the extraction, which drops the router's patches
 save_stage 6_final
 write_verilog $build_dir/6_final.v
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/6_final.spef
+extract_wires $build_dir/6_final $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
 
 # The port budgets take the register nearest the mean arrival, so the

@@ -1,7 +1,8 @@
 # Libraries, corners and constraints shared by the top's stages
 
-source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/crossings.tcl
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/crossings.tcl
 set_thread_count $threads
 
 # Options that only the layout tool's own commands take, kept with the tools
@@ -90,4 +91,23 @@ proc port_registers {} {
     }
   }
   return $found
+}
+
+# Parasitics by OpenROAD's extractor with the platform's rules, in a process
+# of its own on a DEF of the current database, since the two tools cannot
+# read each other's databases. The layout tool's own extractor splits long
+# wires finely and read the far-end slew of 340 um spans 24 to 39% under
+# sign-off's reading at equal R and C totals.
+proc extract_wires {stem spef_file} {
+  global threads flow_dir
+  set def_file $stem.extract.def
+  file delete $spef_file
+  write_def $def_file
+  set ::env(EXTRACT_DEF) $def_file
+  set ::env(EXTRACT_SPEF) $spef_file
+  exec openroad -threads $threads -no_splash -exit $flow_dir/extract.tcl >& $stem.extract.log
+  file delete $def_file
+  if {![file exists $spef_file]} {
+    error "the extraction wrote no $spef_file"
+  }
 }

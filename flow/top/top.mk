@@ -3,7 +3,7 @@
 TOP_BUILD := build/top
 TOP_SDC := constraints/khaki_mma.sdc
 TOP_RTL := rtl/mma_pkg.sv $(filter-out rtl/mma_pkg.sv rtl/mma_pe.sv,$(sort $(wildcard rtl/*.sv)))
-TOP_SETUP := flow/top/settings.tcl flow/top/setup.tcl flow/top/crossings.tcl $(TOP_SDC)
+TOP_SETUP := flow/top/settings.tcl flow/top/setup.tcl flow/top/crossings.tcl flow/top/extract.tcl $(TOP_SDC)
 TOP_TILE_VIEWS := build/tile/views/mma_tile.lef $(wildcard build/tile/views/mma_tile_ss.lib build/tile/views/mma_tile_ff.lib)
 
 # The tile's views come from the tile's own stages, which the top must never
