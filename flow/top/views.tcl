@@ -53,3 +53,71 @@ read_sdc $view_sdc
 
 write_timing_model -library_name $view_name -cell_name khaki_mma $view_dir/$view_name.lib
 report_checks -path_delay min_max -format end > $view_dir/$view_name.timing.rpt
+
+# Earliest insertion over the flops
+# The model's shortest clock tree path ends at an SRAM clock pin, which the
+# tree clocks early on purpose, 4 to 8 ps ahead of the flops. The integration
+# balances to the earliest insertion over the flops alone, so a second model
+# with the clocks stopped at the SRAM clock pins gives the view its
+# min_clock_tree_path tables. Its other arcs lack the SRAMs and are dropped.
+proc clock_tree_tables {text kind} {
+  set templates {}
+  foreach {-> name index} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
+    dict set templates $name $index
+  }
+  set pattern "timing_type : ${kind}_clock_tree_path;"
+  append pattern {\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\);\s*\}\s*cell_fall\((\w+)\)\s*\{\s*values\("([^"]*)"\)}
+  set tables {}
+  foreach {whole rise_template rise fall_template fall} [regexp -all -indices -inline $pattern $text] {
+    if {![regexp {.*pin\("([^"]+)"\)} [string range $text 0 [lindex $whole 0]] -> pin]} {
+      error "views.tcl: a clock tree path has no pin"
+    }
+    set indexes {}
+    foreach template [list $rise_template $fall_template] {
+      set name [string range $text {*}$template]
+      lappend indexes [expr {$name eq "scalar" ? "scalar" : [dict get $templates $name]}]
+    }
+    dict set tables $pin [list $indexes $rise $fall [string range $text {*}$rise] [string range $text {*}$fall]]
+  }
+  return $tables
+}
+
+proc read_text {file} {
+  set source [open $file]
+  set text [read $source]
+  close $source
+  return $text
+}
+
+set sram_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*" *] \
+  -filter "is_clock == 1"]
+if {[llength $sram_clock_pins]} {
+  set_sense -type clock -stop_propagation $sram_clock_pins
+  set flop_model $view_dir/$view_name.flops.lib
+  write_timing_model -library_name $view_name -cell_name khaki_mma $flop_model
+  set text [read_text $view_dir/$view_name.lib]
+  set tables [clock_tree_tables $text min]
+  set flop_tables [clock_tree_tables [read_text $flop_model] min]
+  file delete $flop_model
+  if {![dict size $tables] || [lsort [dict keys $tables]] ne [lsort [dict keys $flop_tables]]} {
+    error "views.tcl: the two models give clock tree paths on different pins"
+  }
+
+  # values replaced from the end of the file, so that earlier ranges stay put
+  set edits {}
+  dict for {pin table} $tables {
+    lassign $table indexes rise fall
+    lassign [dict get $flop_tables $pin] flop_indexes -> -> flop_rise flop_fall
+    if {$indexes ne $flop_indexes} {
+      error "views.tcl: the two models index the clock tree paths of $pin differently"
+    }
+    lappend edits [list {*}$rise $flop_rise] [list {*}$fall $flop_fall]
+  }
+  foreach edit [lsort -integer -decreasing -index 0 $edits] {
+    lassign $edit first last values
+    set text [string replace $text $first $last $values]
+  }
+  set target [open $view_dir/$view_name.lib w]
+  puts -nonewline $target $text
+  close $target
+}
