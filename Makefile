@@ -99,10 +99,14 @@ $(TILE_BUILD)/6_final.gds: $(STAMPS)/gds
 		-rd tech=$(ASAP7)/KLayout/asap7.lyt -rd lefs="$(ASAP7_LEFS)" -rd cells="$(ASAP7_GDS)" \
 		> $(TILE_BUILD)/gds.log 2>&1
 
-# Views for the top: abstract, and Liberty and SPEF a corner, each corner in a
-# session of its own
+# Views for the top: abstract, and Liberty and SPEF a corner, each corner and
+# mode in a session of its own. The functional views are released and read by
+# the top's views and the checks, and the flow mode's by the top's synthesis
+# and layout.
 TILE_CORNERS := ss tt ff
-tile-views: $(TILE_VIEWS)/mma_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/mma_tile_$(corner).lib)
+TILE_LIBS := $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/mma_tile_$(corner).lib)
+TILE_FLOW_LIBS := $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/mma_tile_flow_$(corner).lib)
+tile-views: $(TILE_VIEWS)/mma_tile.lef $(TILE_LIBS) $(TILE_FLOW_LIBS)
 
 $(STAMPS)/abstract: $(TILE_BUILD)/6_final.odb flow/tile/abstract.tcl flow/abstract_antenna.tcl flow/tile/settings.tcl
 $(STAMPS)/view: $(TILE_BUILD)/6_final.odb flow/tile/views.tcl flow/tile/settings.tcl $(TILE_SDC)
@@ -112,6 +116,9 @@ $(TILE_VIEWS)/mma_tile.lef: $(STAMPS)/abstract
 
 $(TILE_VIEWS)/mma_tile_%.lib: $(STAMPS)/view
 	VIEW_CORNER=$* $(call layout,flow/tile/views.tcl,$(TILE_BUILD)/views_$*.log)
+
+$(TILE_VIEWS)/mma_tile_flow_%.lib: $(STAMPS)/view
+	VIEW_CORNER=$* VIEW_MODE=flow $(call layout,flow/tile/views.tcl,$(TILE_BUILD)/views_flow_$*.log)
 
 # Layout pictures
 tile-image: doc/images/mma_tile_placed.png doc/images/mma_tile_routed.png
@@ -168,13 +175,13 @@ $(RELEASE)/mma_tile.lef: $(TILE_VIEWS)/mma_tile.lef $(RELEASE_COMMIT) scripts/re
 	scripts/release_view $< $@ "$$(cat $(RELEASE_COMMIT))" flow/tile/abstract.tcl "mma_tile abstract"
 
 $(RELEASE)/mma_tile_%.lib: $(TILE_VIEWS)/mma_tile_%.lib $(RELEASE_COMMIT) scripts/release_view
-	scripts/release_view $< $@ "$$(cat $(RELEASE_COMMIT))" flow/tile/views.tcl "mma_tile timing view at $*"
+	scripts/release_view $< $@ "$$(cat $(RELEASE_COMMIT))" flow/tile/views.tcl "mma_tile functional timing view at $*"
 
 $(RELEASE)/khaki_mma.lef: $(TOP_BUILD)/views/khaki_mma.lef $(RELEASE_COMMIT) scripts/release_view
 	scripts/release_view $< $@ "$$(cat $(RELEASE_COMMIT))" flow/top/abstract.tcl "khaki_mma abstract"
 
 $(RELEASE)/khaki_mma_%.lib: $(TOP_BUILD)/views/khaki_mma_%.lib $(RELEASE_COMMIT) scripts/release_view
-	scripts/release_view $< $@ "$$(cat $(RELEASE_COMMIT))" flow/top/views.tcl "khaki_mma timing view at $*"
+	scripts/release_view $< $@ "$$(cat $(RELEASE_COMMIT))" flow/top/views.tcl "khaki_mma functional timing view at $*"
 
 # The committed copies, which the sign-off compares with those just built
 release-views: $(TILE_RELEASE) $(TOP_RELEASE)
@@ -262,7 +269,7 @@ check-liberty: tile top-final
 
 check-abstract: tile top-final
 	tclsh scripts/check_abstract.tcl mma_tile $(TILE_VIEWS)/mma_tile.lef $(TILE_FINAL).def $(TILE_FINAL).v \
-		$(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/mma_tile_$(corner).lib)
+		$(TILE_LIBS) $(TILE_FLOW_LIBS)
 	tclsh scripts/check_abstract.tcl khaki_mma $(TOP_BUILD)/views/khaki_mma.lef $(TOP_FINAL).def $(TOP_FINAL).v \
 		$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/khaki_mma_$(corner).lib)
 

@@ -1,12 +1,17 @@
-# Timing view and parasitics of the routed tile at one corner, for the top
+# Timing view and parasitics of the routed tile at one corner and mode, for the top
 #
 # Each corner gets a session of its own: with several loaded, the fast view
 # took the slow corner's clock-to-output and hid hold misses at the top.
 
 source flow/tile/settings.tcl
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 set corner $::env(VIEW_CORNER)
 set tag [string toupper $corner]
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+if {$mode ni {func flow}} {
+    error "views.tcl: VIEW_MODE is $mode, and must be func or flow"
+}
+set view_name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
 set view_dir $build_dir/views
 file mkdir $view_dir
 
@@ -23,12 +28,13 @@ read_db $build_dir/6_final.odb
 # Constraints without the port driver
 # The model would count the driving cell of the clock port into every arc
 # (25 ps), and the top would read hold at the tile's inputs that much better
-# than flat timing does. The view is written in flow mode, with scan_enable
-# free, so that it keeps the arcs of the shift paths too.
+# than flat timing does. The released view is the functional one, with
+# scan_enable held low. The top's layout and synthesis read the flow mode's
+# view, with scan_enable free, which keeps the arcs of the shift paths too.
 set source [open $sdc_file]
 set lines [split [read $source] "\n"]
 close $source
-set view_sdc $view_dir/${design}_$corner.sdc
+set view_sdc $view_dir/$view_name.sdc
 set target [open $view_sdc w]
 foreach line $lines {
     if {![regexp {^\s*set_driving_cell\s} $line]} {
@@ -36,16 +42,22 @@ foreach line $lines {
     }
 }
 close $target
-set ::env(SIGNOFF_MODE) flow
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
 # Parasitics
-# The kit has one set of extraction rules, so the three files agree.
+# The kit has one set of extraction rules, so the three files agree. The flow
+# mode's view extracts them again and keeps no copy, because reading the
+# functional view's file moved some of its tables by 0.01 ps.
+set spef $view_dir/$view_name.spef
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $view_dir/${design}_$corner.spef
-read_spef $view_dir/${design}_$corner.spef
+write_spef $spef
+read_spef $spef
+if {$mode ne "func"} {
+    file delete $spef
+}
 
 # Timing model
-write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
-report_checks -path_delay min_max -format end > $view_dir/${design}_$corner.timing.rpt
+write_timing_model -library_name $view_name -cell_name $design $view_dir/$view_name.lib
+report_checks -path_delay min_max -format end > $view_dir/$view_name.timing.rpt

@@ -49,9 +49,11 @@ dict set liberty ff [corner_libraries FF]
 
 # The SRAMs have a typical view only, so every corner reads it.
 set sram_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x256.lib]
-dict set tile_lib ss [env_or TILE_LIB_SS $tile_views/mma_tile_ss.lib]
-dict set tile_lib tt [env_or TILE_LIB_TT $tile_views/mma_tile_tt.lib]
-dict set tile_lib ff [env_or TILE_LIB_FF $tile_views/mma_tile_ff.lib]
+# The layout reads the tile's flow mode views, with scan_enable free, so that
+# the scan paths through the tiles get repaired too.
+dict set tile_lib ss [env_or TILE_LIB_SS $tile_views/mma_tile_flow_ss.lib]
+dict set tile_lib tt [env_or TILE_LIB_TT $tile_views/mma_tile_flow_tt.lib]
+dict set tile_lib ff [env_or TILE_LIB_FF $tile_views/mma_tile_flow_ff.lib]
 
 # timing, with on-chip variation and the SRAM derate in the SDC
 set dont_use    {*_ASAP7_75t_R DFFHQx4* DFFLQ* DHL* DLL* SDFL* *x1p*_ASAP7* *xp*_ASAP7*}

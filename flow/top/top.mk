@@ -4,15 +4,23 @@ TOP_BUILD := build/top
 TOP_SDC := constraints/khaki_mma.sdc
 TOP_RTL := rtl/mma_pkg.sv $(filter-out rtl/mma_pkg.sv rtl/mma_pe.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SETUP := flow/top/settings.tcl flow/top/setup.tcl flow/top/crossings.tcl $(TOP_SDC)
-TOP_TILE_VIEWS := build/tile/views/mma_tile.lef $(wildcard build/tile/views/mma_tile_ss.lib build/tile/views/mma_tile_ff.lib)
+TOP_TILE_VIEWS := build/tile/views/mma_tile.lef \
+	$(wildcard build/tile/views/mma_tile_flow_ss.lib build/tile/views/mma_tile_flow_ff.lib)
+TOP_TILE_FUNC_VIEWS := $(wildcard build/tile/views/mma_tile_ss.lib build/tile/views/mma_tile_tt.lib \
+	build/tile/views/mma_tile_ff.lib)
 
 # The tile's views come from the tile's own stages, which the top must never
 # start. The top's stages therefore depend on a stamp of the views' content,
-# written here whenever it changes, and not on the views themselves.
+# written here whenever it changes, and not on the views themselves. Synthesis
+# and layout read the flow mode's views, and the top's own views the
+# functional ones, each set with a stamp of its own.
+# $(call view_stamp,STAMP,FILES)
+view_stamp = $(shell mkdir -p $(TOP_BUILD) && sha256sum $(2) > $(1).new 2>/dev/null; \
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi)
 TOP_VIEW_STAMP := $(TOP_BUILD)/tile_views.sha256
-$(shell mkdir -p $(TOP_BUILD) && sha256sum $(TOP_TILE_VIEWS) > $(TOP_VIEW_STAMP).new 2>/dev/null; \
-	if cmp -s $(TOP_VIEW_STAMP).new $(TOP_VIEW_STAMP); then rm $(TOP_VIEW_STAMP).new; \
-	else mv $(TOP_VIEW_STAMP).new $(TOP_VIEW_STAMP); fi)
+TOP_FUNC_VIEW_STAMP := $(TOP_BUILD)/tile_func_views.sha256
+$(call view_stamp,$(TOP_VIEW_STAMP),$(TOP_TILE_VIEWS))
+$(call view_stamp,$(TOP_FUNC_VIEW_STAMP),$(TOP_TILE_FUNC_VIEWS))
 TOP_SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
 TOP_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
@@ -148,5 +156,6 @@ $(TOP_BUILD)/views/khaki_mma.lef: $(TOP_BUILD)/6_final.odb flow/top/abstract.tcl
 		$(TOP_SETUP) $(TOP_VIEW_STAMP)
 	$(call top_layout,flow/top/abstract.tcl,$(TOP_BUILD)/abstract.log)
 
-$(TOP_BUILD)/views/khaki_mma_%.lib: $(TOP_BUILD)/6_final.odb flow/top/views.tcl flow/top/settings.tcl $(TOP_SDC)
+$(TOP_BUILD)/views/khaki_mma_%.lib: $(TOP_BUILD)/6_final.odb flow/top/views.tcl flow/top/settings.tcl $(TOP_SDC) \
+		$(TOP_FUNC_VIEW_STAMP)
 	VIEW_CORNER=$* $(call top_layout,flow/top/views.tcl,$(TOP_BUILD)/views_$*.log)
