@@ -46,7 +46,7 @@ proc corner_libraries {corner level} {
   lappend libs $lib_dir/asap7sc7p5t_INVBUF_RVT_${process}_nldm_220122.lib.gz
   if {$level eq "khaki_mma"} {
     lappend libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x256.lib
-    lappend libs $tile_views/mma_tile_$corner.lib
+    lappend libs $tile_views/mma_tile_flow_$corner.lib
   }
   return $libs
 }

@@ -41,7 +41,7 @@ model = ["tb/models/fakeram7_256x256.sv"]
 name = "mma_tile"
 lef = "$tile/views/mma_tile.lef"
 gds = "$tile/6_final.gds"
-lib = { slow = "$tile/views/mma_tile_ss.lib", typical = "$tile/views/mma_tile_tt.lib", fast = "$tile/views/mma_tile_ff.lib" }
+lib = { slow = "$tile/views/mma_tile_flow_ss.lib", typical = "$tile/views/mma_tile_flow_tt.lib", fast = "$tile/views/mma_tile_flow_ff.lib" }
 
 # resets
 [[crossing]]
