@@ -42,12 +42,9 @@ close $target
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 
-# Parasitics, written once a corner with the functional view
+# Parasitics of the final database, as flat timing and the hand-off read them
 set spef $view_dir/khaki_mma_$corner.spef
-if {$mode eq "func" || ![file exists $spef]} {
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $spef
-}
+file copy -force $build_dir/6_final.spef $spef
 read_spef $spef
 read_sdc $view_sdc
 
