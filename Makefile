@@ -232,7 +232,7 @@ CHECKS_SDC_RUN = HANDOFF_DIR=$(CHECKS_SDC) HANDOFF_WORK=$(CHECKS_SDC)/work CHECK
 # Each check is a target of its own, so that make -k runs every one of them
 # after a failure and still ends with an error.
 CHECK_TARGETS := check-expected check-resets check-scan check-vt check-flat check-insertion \
-	check-liberty check-abstract check-handoff-sdc
+	check-liberty check-abstract check-handoff-sdc check-crossings
 .PHONY: $(CHECK_TARGETS)
 
 checks: $(CHECK_TARGETS)
@@ -266,6 +266,21 @@ check-liberty: tile top-final
 	mkdir -p $(CHECKS)
 	$(call layout,scripts/check_liberty.tcl,$(CHECKS)/liberty.log); \
 		status=$$?; grep -E '^(PASS|FAIL|LIBERTY)' $(CHECKS)/liberty.log | grep -E '^(FAIL|LIBERTY)'; exit $$status
+
+# Crossings of the tile grid on the layout and SS extraction that sign-off
+# read, then the same check on a copy with one span buffer moved and cut
+# down, which must fail
+CROSSINGS_RUN = CROSSINGS_DEF=build/signoff/khaki_mma/layout/final.def \
+	CROSSINGS_SPEF=build/signoff/khaki_mma/parasitics/SS.spef
+
+check-crossings: tile top-final
+	mkdir -p $(CHECKS)
+	$(CROSSINGS_RUN) openroad -no_init -threads 4 -no_splash -exit scripts/check_crossings.tcl \
+		> $(CHECKS)/crossings.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|NOTE|CROSSINGS)' $(CHECKS)/crossings.log; \
+	$(CROSSINGS_RUN) CROSSINGS_LOG=$(CHECKS)/crossings.log CROSSINGS_WORK=$(CHECKS)/crossings_bad \
+		scripts/crossings_bad_input || status=1; \
+	exit $$status
 
 check-abstract: tile top-final
 	tclsh scripts/check_abstract.tcl mma_tile $(TILE_VIEWS)/mma_tile.lef $(TILE_FINAL).def $(TILE_FINAL).v \

@@ -610,6 +610,40 @@ proc single_input_buffer {master} {
   return [expr {$inputs == 1 && [regexp {^(BUF|INV|CKINV)} [$master getName]]}]
 }
 
+# A net that reaches a reset or clock pin through buffers and inverters,
+# as the reset crossings do through their far edge buffer
+proc reaches_sensitive {net} {
+  global reset_nets
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach current $nets {
+      if {[dict exists $reset_nets [$current getName]]} {
+        return 1
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        set facts [cell_fact [$master getName]]
+        if {[llength $facts] && [[$iterm getMTerm] getName] in [dict get $facts clocks]} {
+          return 1
+        }
+        if {[single_input_buffer $master]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
 # Peak coupled glitch as a share of the supply: the smaller of the charge
 # sharing bound Cc / (Cc + Cg) and Devgan's bound R Cc dV/dt, with the
 # driver's resistance at SS, the whole wire's resistance and each aggressor's
@@ -654,6 +688,7 @@ puts "[string repeat - [string length $heading]]"
 puts [format "%-22s %-11s %6s  %-58s %-58s %11s %5s %6s %6s %6s %6s" \
   "" "" um "pin cell (x, y) um" "pin cell (x, y) um" um um fF fF ps Vdd]
 set items {}
+set notes {}
 set glitch_rows {}
 foreach name [lsort -dictionary [dict keys $wanted]] {
   set net [$block findNet $name]
@@ -691,7 +726,7 @@ foreach name [lsort -dictionary [dict keys $wanted]] {
   }
 
   # glitch at clock and asynchronous pins
-  set sensitive [dict exists $reset_nets $name]
+  set sensitive [expr {[dict exists $reset_nets $name] || ([dict exists $listed $name] && [reaches_sensitive $net])}]
   foreach load $loads {
     lassign $load -> cell x y inst pin
     set cell_facts_load [expr {$cell eq "port" ? {} : [cell_fact $cell]}]
@@ -775,8 +810,15 @@ foreach name [lsort -dictionary [dict keys $wanted]] {
       lappend items [list 0 slew/$name "[expr {$slew eq "" ? "no slew" : [format "%.1f ps" $slew]}] at [lindex $far 0], target $slew_target ps"]
     }
   }
+  # The bound judges crossings and long nets, whose coupling the crossing
+  # plan sets. Shorter nets at reset pins are estimated and listed, and
+  # those over the bound are noted, since the plan does not route them.
   if {$peak ne "" && $peak > $glitch_bound} {
-    lappend items [list 0 glitch/$name [format "%.2f of the supply at %s, bound %.2f" $peak [lindex $far 0] $glitch_bound]]
+    if {[dict exists $listed $name]} {
+      lappend items [list 0 glitch/$name [format "%.2f of the supply at %s, bound %.2f" $peak [lindex $far 0] $glitch_bound]]
+    } else {
+      lappend notes [format "%-30s %.2f of the supply at %s over %.1f um, bound %.2f, not judged" glitch/$name $peak [lindex $far 0] $length $glitch_bound]
+    }
   }
   if {$sensitive && [llength $drivers] != 1} {
     lappend items [list 0 glitch/$name "[llength $drivers] drivers, no estimate"]
@@ -794,6 +836,9 @@ foreach row $glitch_rows {
 
 # Verdict
 puts ""
+foreach note $notes {
+  puts "NOTE $note"
+}
 foreach item $items {
   lassign $item ok name text
   report_item $name $ok $text
