@@ -5,8 +5,8 @@ The architecture was reviewed before design work started, by working concrete
 cases through it and recomputing its budgets. Findings R1 to R11 came from the
 first pass and R12 to R16 from a second pass over the corrected architecture.
 R17 to R24 come from a review of the crossing plan for the tile grid against
-its trial build (figures at SS with extracted wires), and those marked open
-have no fix yet.
+its trial build (figures at SS with extracted wires). Their fixes are built
+into the final layout, and the one part still open is marked so.
 The fixes below are part of the Khaki-MMA design specification and, where they
 show at the ports, of the Khaki-MMA interface. Bench runs are runs of the
 top-level testbench chosen with ``+test=NAME``.
@@ -221,11 +221,11 @@ top-level testbench chosen with ``+test=NAME``.
        0.103 fF/um the derivation's fit allows 258 um, less than the
        shortest span of 310.8 um.
      - high
-     - Open. Spread the spans across the channel width, or space or shield
-       the bundle, and take the coupling for the derivation from a layout
-       built with the plan.
-     - not covered. A check of coupling per um and slew of every span on the
-       final extraction, against the 288 ps target, would cover it
+     - Spans stand on lines 1 um apart in their drivers' order, and the reset
+       spans get a free line each side. The coupling for the derivation is
+       taken from builds of the plan.
+     - the crossing check (coupling per um and slew of every span on
+       sign-off's extraction, against the 288 ps target), in the whole run
    * - R18
      - The derivation's limits follow from its inputs (379.4 and 297.2 um
        recomputed), but they do not support its conclusion. With the worst
@@ -238,11 +238,13 @@ top-level testbench chosen with ``+test=NAME``.
        before the plan was read on the sign-off database with its libraries,
        the 283.7 ps on the trial build with the flow's setup.
      - medium
-     - Open. Restate the limit with ground and coupling taken from the same
-       nets, compare before and after on one build and one script, and state
-       the margin against the fit's spread.
-     - signoff timing holds the 320 ps limit on the final layout. Nothing
-       holds the 288 ps target of the spans
+     - The limit is restated per net, with ground and coupling from the same
+       net, on the final layout and sign-off's extraction (specification,
+       Crossings of the tile grid). The worst span, ``net11583`` (313.0 um,
+       0.093 and 0.038 fF/um), is allowed 344 um and reads 249.2 ps, 38.8 ps
+       under the target, more than the fit's 35 ps standard deviation.
+     - the crossing check's slew of every span on sign-off's extraction, and
+       signoff timing against the 320 ps limit, in the whole run
    * - R19
      - The plan runs once, before detailed placement, and the later repairs
        change its spans. On the trial build the later repairs (178 buffers
@@ -253,12 +255,13 @@ top-level testbench chosen with ``+test=NAME``.
        span's line and downsized it from BUFx16f to BUFx12f. The ECO added 17
        buffers and 96 hold buffers and checked no span.
      - high
-     - Open. Keep the span buffers and nets from being moved, resized or
-       rebuffered after the plan, or run the plan again after each repair,
-       and fail the flow on a crossing that is not between two edge buffers.
-     - not covered. A check after the ECO that lists each crossing net with
-       its buffers' cells and positions and fails on a new or moved span
-       would cover it
+     - After the plan the span buffers are locked and, with their span nets,
+       kept from repair (dont_touch). The plan is recorded, and the clock
+       tree, ECO and final stages stop on a span that moved, changed its cell
+       or its pins, or on a crossing outside the plan. The ECO also stops on
+       a span net over the slew limit, which it may not mend.
+     - the stages' own checks in every build, and the crossing check, which
+       was seen to fail on a span buffer moved or downsized by hand
    * - R20
      - A pin in a corner strip counts as beyond two edges (south-west counts
        as south and west), so a net from the south-west corner to the
@@ -270,12 +273,12 @@ top-level testbench chosen with ``+test=NAME``.
        south edge. The plan's slew figures cover only the spans, never the
        other net of a moved buffer.
      - medium
-     - Open. Find crossings by the edges that the net actually crosses, move
-       east-west spans along x, and check the other nets of every moved
-       buffer.
-     - not covered. No net of this kind is in the trial build (all 80 moved
-       spans are north to south). A check after the plan that no net of a
-       moved buffer grows past 250 um would cover it
+     - Crossings are found by the edges that a wire must cross, so two pins
+       beyond one edge, corners included, cross nothing. East-west spans
+       stand at the west and east edges on lines along y. The nets into and
+       out of the spans are repaired after the buffers stand.
+     - the crossing check, which lists every net over 250 um, in the whole
+       run. No east-west crossing exists in the design
    * - R21
      - A span whose driver or single load is not a buffer is only named in
        the log, and only the first 10 names are printed (``net11238``,
@@ -287,10 +290,11 @@ top-level testbench chosen with ``+test=NAME``.
        the far edge, because the tile's origin lies over the grid, so such a
        load keeps its branch over the tiles.
      - medium
-     - Open. Place tile pins by the side of the grid they face, buffer every
-       far load group including a single flop or gate, and fail on any
-       crossing that is left.
-     - not covered. The same check as R19 would cover it
+     - Tile pins on the grid's outer edge count as beyond the edge that they
+       face. Every far load group gets a buffer at each edge, a single gate,
+       flop or tile pin included (9 buffers inserted on the final layout).
+     - the crossing check, which fails on any crossing that is not between
+       two edge buffers, in the whole run
    * - R22
      - All buffers of one driver group aim at the same row at the keep-out's
        edge and the legalizer spreads them, up to 27.9 um. The 12 longest
@@ -299,11 +303,11 @@ top-level testbench chosen with ``+test=NAME``.
        352 um before). The worst span, ``net11424`` at 283.7 ps, is one of
        them. Nothing bounds the jog.
      - medium
-     - Open. Give the buffers of a group their own sites along the edge in
-       the order of their drivers, and fail when a span is longer than
-       310.8 um plus a stated jog.
-     - not covered. A span length check after detailed placement would cover
-       it
+     - Each buffer gets its own free site on its line before legalization,
+       neighbours a row apart where the cells are wider than the pitch, and
+       is fixed while the rest is legalized around it.
+     - the crossing check, which fails on a span more than 12 um longer than
+       310.8 um, in the whole run
    * - R23
      - The split buffer is always a BUFx12f, the weakest cell of the range the
        fit was made for. It is inserted at the driver and then moved to the
@@ -312,9 +316,11 @@ top-level testbench chosen with ``+test=NAME``.
        strip), and no repair runs on it before the clock tree. A later
        repair upsized ``crossing_split18761`` to BUFx24.
      - low
-     - Open. Size the split buffer like the span drivers (BUFx16f or
-       BUFx24), and repair the driver's net after the plan.
-     - signoff timing (slew and capacitance) on the final layout only
+     - Span drivers are BUFx16f or stronger (weaker driving buffers take
+       BUFx16f), and the nets into and out of the spans are repaired once
+       the buffers stand.
+     - signoff timing (slew and capacitance) and the crossing check's slews,
+       in the whole run
    * - R24
      - The core reset crossing ``net18020`` to the unit reset synchronizers
        can move by 0.78 of the supply from switching neighbours, as
@@ -323,11 +329,15 @@ top-level testbench chosen with ``+test=NAME``.
        plan now puts in the 6.8 um bundle of R17. A glitch ahead of a
        synchronizer's asynchronous reset resets a unit or a tile at random.
      - high
-     - Open. Route the reset crossings apart from the bundle with spacing or
-       shields, and state a glitch bound for nets ahead of reset pins.
-     - not covered. Sign-off runs no noise check, so the ECO's estimate
-       below a stated bound, or a glitch analysis on the final extraction,
-       would cover it
+     - The reset spans get a free line on each side. A glitch bound of 0.24
+       of the supply is derived from the receiving flop's trip points (half
+       the smallest margin, 0.486 for a rising clock at FF), and the crossing
+       check estimates every crossing that reaches a reset or clock pin:
+       both reset spans read 0.00. Open: 18 short reset-tree and tie nets
+       (1 to 69 um, outside the plan) read 0.26 to 0.66 by the same
+       pessimistic bound, and are noted by the check but not judged.
+     - the crossing check, whose glitch bound is 0.24 of the supply, in the
+       whole run
 
 The first pass also noted that the weight SRAMs have all their pins on the
 macro's west edge, so they can face west or east but not south toward the

@@ -522,9 +522,9 @@ No cell can stand over the grid or in its channels, so a signal between
 units on opposite sides of the grid runs as one unbuffered wire from a
 buffer at one edge to a buffer at the other. The grid is 300.8 um tall and
 the keep-out adds 5 um at each end, so the shortest such span is 310.8 um.
-The top has about 80 of them, nearly all north to south over the middle of
-the grid, in these groups (trial build top_r12 of the plan below, sign-off's
-extraction at SS):
+The top has about 80 of them, all north to south over the middle of the
+grid, in these groups (trial build top_r12 of an earlier form of the plan,
+sign-off's extraction at SS; the final figures follow the plan below):
 
 =================================================  =====  ============  ===========
 group                                              nets   length (um)   worst slew
@@ -544,11 +544,13 @@ fF/um on average and up to 0.064 fF/um in a dense bundle (86 nets over 250
 um of the first routed build). Fitted over those nets, the far-end slew at SS
 behind a BUFx12f to BUFx24 driver is about 1.14 R C\ :sub:`ground` + 2.09 R
 C\ :sub:`coupling` (35 ps standard deviation), which grows with the square of
-the length. The layout tool's own extraction, which the ECO reads, splits a
-long wire into many more segments than sign-off's and reads its far-end
-slew 24 to 39% lower (259.2 against 338.9 ps and 247.7 against 404.5 ps on
-the two worst pins seen), so the ECO cannot see these misses, and the spans
-are judged with sign-off's extraction. For the slew limit of 320 ps less 10%
+the length. The layout tool's own extraction splits a long wire into many more
+segments than sign-off's and read its far-end slew 24 to 39% lower (259.2
+against 338.9 ps and 247.7 against 404.5 ps on the two worst pins seen), so
+an ECO on it could not see these misses. The ECO and the final SPEF
+therefore take OpenROAD's extraction with the platform's rules, which reads
+the 20 longest nets as sign-off does, and the spans are judged with
+sign-off's extraction. For the slew limit of 320 ps less 10%
 (288 ps) the fit allows
 
 * 379 um with average coupling, and
@@ -562,24 +564,61 @@ span, but the channels stay wires only. A rule of twice the width and
 spacing would halve the resistance and most of the coupling, but the router
 draws the wires of such a rule at the default width, so the extracted
 resistance of a ruled net stayed at 4,450 ohm. The plan therefore keeps
-every span as short as the grid allows and apart from the others:
+every span as short as the grid allows and apart from the others. It runs
+once, at detailed placement:
 
-* before detailed placement, a crossing net that also feeds loads on
-  another side gets a BUFx12f of its own at its driver for the loads beyond
-  the opposite edge, so that each span has one load and no branch over the
-  tiles;
-* both buffers of each span move just outside the keep-out at the two
-  edges, onto lines 1 um apart in the drivers' order about their mean x, so
-  that the 80 spans take about 80 um of the grid's 465 um width and leave
-  room between them for M7's other nets.
+* Crossings are found by the edges that a wire must cross. A tile pin on the
+  grid's outer edge counts as just beyond the edge that it faces, and two
+  pins beyond the same edge (a corner strip included) join along that strip
+  and cross nothing. Each group of loads that a driver reaches only across
+  the grid is a far load group.
+* Every far load group gets a buffer at each edge. The near one (BUFx16f,
+  or the driver itself where it is a buffer of BUFx16f or more with no other
+  loads) drives the span alone, and the far one (BUFx12f, or the group's
+  own buffer where the group is a single buffer) drives the group, so that
+  each span has one driver and one load and no branch over the tiles. A
+  single gate or flop as the far load gets its buffer too.
+* Both buffers of each span stand on free sites just outside the keep-out
+  at the two edges, on lines 1 um apart in the drivers' order about their
+  mean, so that the 83 spans take about 90 um of the grid's 465 um width.
+  Buffers wider than the pitch step back by a row from their neighbours.
+  The two reset spans (``core_rst_sync_n`` to the unit synchronizers and a
+  tile reset) get a free line on each side.
+* The nets into and out of the spans are repaired once the buffers stand.
+  The buffers are then locked and kept from repair, with their span nets,
+  and the plan is recorded. The clock tree, the ECO and the final stage
+  stop with an error if a span buffer moved or changed its cell, a span
+  net changed its pins, or a crossing lies outside the plan.
 
-On the trial build top_r12, with sign-off's extraction, the spans couple
-0.007 fF/um on average and 0.040 fF/um at most, for which the fit allows
-398 um and 326 um. The spans are 311 um of vertical wire plus the jogs to
-their lines (341 um at most), and the worst crossing reads 233.5 ps, 19%
-under the 288 ps target. Moving the command stage north would remove the
-largest group, but the command pins stay on the south edge and the stage
-stays beside them for the command port's budget.
+The crossing check of the sign-off (``make check-crossings``) reads the
+final layout and sign-off's own extraction and lists every net that crosses
+the grid or runs over 250 um. It fails on a crossing that is not between two
+edge buffers, a span more than 12 um longer than the shortest (310.8 um), a
+span slew over 288 ps at SS, and a coupled glitch over 0.24 of the supply on
+a net that ends on an asynchronous set or reset or a clock pin. The jog
+allows 2 um from each keep-out, the two pins' rows and the legalization of
+a buffer by two cell widths. The glitch bound is half the smallest trip
+margin of the receiving flop (DFFASRHQNx1, 0.486 of the supply for a rising
+clock at FF, from a slow ramp in ngspice with the kit's models), and each
+net's glitch is the smaller of the charge-sharing bound C\ :sub:`c` / (C\
+:sub:`c` + C\ :sub:`g`) and Devgan's bound R C\ :sub:`c` / t\ :sub:`r`,
+with the driver's resistance at SS and each neighbour's fastest slew.
+
+On the final layout (clean build top_r14 of commit f8d0dbb, sign-off's
+extraction at SS, read by the crossing check) the plan leaves 83 signal
+spans and the north clock root, all north to south. The spans are 311.9 to
+313.3 um long with at most 2.5 um of jog, couple 0.0013 fF/um on average
+and 0.038 fF/um at most, and the worst reads 249.2 ps (``net11583``), 38.8
+ps under the 288 ps target. Taken with its own ground (0.093 fF/um) and
+coupling, the fit allows that net 344 um, and it predicts 238.0 ps where
+249.2 ps is read. Over the 83 spans the fit reads 8.5 ps low on average,
+from 35.0 ps high to 26.5 ps low, so the worst span's 38.8 ps to the target
+is more than the fit's 35 ps standard deviation and its largest low
+reading. The two reset spans couple 0.075 and
+0.043 fF in all, and their glitch estimate is 0.00 of the supply. Moving
+the command stage north would remove the largest group, but the command
+pins stay on the south edge and the stage stays beside them for the command
+port's budget.
 
 The command, load, unload and interrupt pins are on the south edge, with load
 at the west end, unload at the east end and command in the middle, together
