@@ -58,7 +58,9 @@ LEF      none                     outline, signal pins on the die edge, supply
 Liberty  SS (0.63 V, 100 C),      functional mode with ``scan_enable`` low. The
          TT (0.70 V, 25 C),       arcs count from the clock pins, so they include
          FF (0.77 V, 0 C)         the block's own insertion, and ``core_clk``
-                                  carries clock tree arcs.
+                                  carries clock tree arcs, whose shortest path
+                                  ends at a flop (the SRAM clock pins, which
+                                  the tree clocks early, are left out).
 netlist  none                     Verilog of the top, which instantiates the
                                   tile 16 times. The tile's netlist comes with
                                   the tile's views.
@@ -68,11 +70,12 @@ SDC      ``func`` and ``shift``,  plain constraints, with every clock arrival
                                   a number
 =======  =======================  ===============================================
 
-The block's Liberty views hold the functional mode only. Scan shift is timed
-from the netlist and SPEF with the ``shift`` SDC. The tile's views, which come
-with the tile's netlist, are written in the layout's ``flow`` mode, the
-functional mode with ``scan_enable`` free, so they also hold the arcs of the
-shift paths. The 23 command inputs ``cmd_data[22:0]``, which no command reads,
+The Liberty views of both levels hold the functional mode only, with
+``scan_enable`` held low. Scan shift is timed from the netlist and SPEF with
+the ``shift`` SDC. The tile also has views in the layout's ``flow`` mode, the
+functional mode with ``scan_enable`` free, which the top's synthesis, layout
+and sign-off read so that the shift paths through the tiles are timed. They
+are not released. The 23 command inputs ``cmd_data[22:0]``, which no command reads,
 reach no gate and carry no antenna gate area.
 
 Pins
