@@ -31,3 +31,5 @@ top_r11,2026-12-24,top,final (trial of the crossing plan),43.1,0,3.2,0,0,,"commi
 top_r12,2026-12-24,top,final (trial of the spread crossing plan),17.3,0,1.9,0,0,,"commit f6875ec: spans on lines 1 um apart; with sign-off's extraction no pin over the limit, worst crossing 233.5 ps, coupling 0.007 fF/um average"
 top_signoff_3,2026-12-24,both,sign-off (clean make signoff),54.0,0,1.9,0,0,7479.9,"commit bf2e532 (first crossing plan): mma_tile SIGNOFF PASS; khaki_mma SIGNOFF FAIL, 28 pass, electrical fails on 12 pins over the slew limit (404.5 ps) in the dense crossing bundle; rebuilt passes at both levels; top sign-off run 88 min"
 top_r12_sub,2026-12-24,top,sign-off subset (slack electrical rebuilt),25.1,0,3.1,0,0,,"commit a9f98b2 (spread crossing plan): slack, electrical and rebuilt pass; no whole run"
+top_r13,2026-12-24,top,sign-off subset (slack electrical),50.6,0,1.7,0,0,,"commit fd78c60: crossing plan by far load group with two edge buffers a span, spans locked after the plan; 83 spans unchanged to the final database; slack and electrical pass"
+top_r14,2026-12-24,top,sign-off subset (slack electrical rebuilt),46.7,0,3.4,0,0,,"clean build of commit f8d0dbb (final layout): ECO and final SPEF on OpenROAD's extraction, identical to sign-off's; slack, electrical, rebuilt pass; CROSSINGS PASS, worst span 249.2 ps; LIBERTY PASS"
