@@ -251,16 +251,16 @@ check-vt: tile top-final
 	tclsh scripts/vt_share.tcl mma_tile $(TILE_FINAL).v khaki_mma $(TOP_FINAL).v
 
 check-flat: tile top-final
-	for corner in SS FF; do \
+	status=0; for corner in SS FF; do \
 		CORNER=$$corner TOP_NETLIST=$(TOP_FINAL).v TILE_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
-		TILE_SPEF=$(TILE_FINAL).spef SDC=constraints/khaki_mma.sdc sta -no_init -exit scripts/flat_timing.tcl || exit 1; \
-	done
+		TILE_SPEF=$(TILE_FINAL).spef SDC=constraints/khaki_mma.sdc sta -no_init -exit scripts/flat_timing.tcl || status=1; \
+	done; exit $$status
 
 check-insertion: tile top-final
-	for corner in SS FF; do \
+	status=0; for corner in SS FF; do \
 		CORNER=$$corner TOP_NETLIST=$(TOP_FINAL).v TILE_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
-		TILE_SPEF=$(TILE_FINAL).spef SDC=constraints/khaki_mma.sdc sta -no_init -exit scripts/insertion_delay.tcl || exit 1; \
-	done
+		TILE_SPEF=$(TILE_FINAL).spef SDC=constraints/khaki_mma.sdc sta -no_init -exit scripts/insertion_delay.tcl || status=1; \
+	done; exit $$status
 
 check-liberty: tile top-final
 	mkdir -p $(CHECKS)

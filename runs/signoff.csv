@@ -1,20 +1,20 @@
 name,figure,value
 khaki_mma,bench_macs_peak,512
 khaki_mma,bench_macs_per_cycle,495.5
-khaki_mma,cell_area_um2,7479.9
+khaki_mma,cell_area_um2,7505.67
 khaki_mma,core_area_um2,267193
 khaki_mma,die_area_um2,269440
 khaki_mma,excepted_endpoints,652
 khaki_mma,exceptions,8
-khaki_mma,hold_slack_ns,0.001909
+khaki_mma,hold_slack_ns,0.003371
 khaki_mma,mac_utilization,0.967773
 khaki_mma,max_delays_ns,1
 khaki_mma,period_ns,1
-khaki_mma,power_mw,250.32
-khaki_mma,setup_slack_ns,0.053977
+khaki_mma,power_mw,250.326
+khaki_mma,setup_slack_ns,0.046665
 khaki_mma,synth_cells,33556
 khaki_mma,timed_endpoints,56076
-khaki_mma,wire_length_um,715909
+khaki_mma,wire_length_um,717123
 mma_tile,bench_macs_peak,512
 mma_tile,bench_macs_per_cycle,495.5
 mma_tile,cell_area_um2,4321.6

@@ -1,0 +1,81 @@
+Whole sign-off run on the final layout
+======================================
+
+One ``make signoff`` on a clean checkout of commit 09ddde1 (layout of
+f8d0dbb, the same as the trial build top_r14), placed beside the working
+checkout so that the lock check judged, with an empty build folder under
+/var/cache and nothing else heavy on the machine. It recorded its figures in
+``runs/signoff.csv``. Both levels sign off. Of the project's own checks,
+every one passes but the flat timing check, which finds two adjacent tiles
+21.8 ps apart in clock arrival at SS against the specification's 20 ps.
+
+::
+
+   SIGNOFF PASS mma_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS khaki_mma: 30 passed; not applicable: frozen, antenna, faults, record
+   figures: ... setup_slack_ns=0.046665 hold_slack_ns=0.003371 ... power_mw=250.33 ...
+
+Own checks
+----------
+
+==================================  ======  =============================================
+check                               result  figures
+==================================  ======  =============================================
+bad inputs of the own checks        pass    all 20 caught
+reset unknowns                      pass    XCHECK PASS
+scan shift, tile and top            pass    2 and 13 chains
+Vt share                            pass    SLVT 0.7% tile, 9.0% top (limit 35%)
+flat timing, SS                     fail    arrival spread 21.8 ps between u_tile_1_0
+                                            and u_tile_2_0 (limit 20); accumulate
+                                            loop +60.1 ps, operand hop +245.5 ps,
+                                            inside +60.1 / +26.4 ps, tile edges
+                                            +362.1 ps setup, in every instance
+flat timing, FF                     not     the recipe stopped after SS; run by hand
+                                    run     on the same build afterwards (below)
+insertion and skew, SS / FF         pass    565.8 / 387.2 ps (limit 595), skew 76.6 /
+                                            60.1 ps (limit 100)
+Liberty views against flat timing   pass    LIBERTY PASS at SS, TT and FF
+abstract, tile and top              pass    ABSTRACT PASS at both levels
+hand-off SDC                        pass    every mode and corner agrees
+crossings                           pass    CROSSINGS PASS, 84 crossings; its bad-input
+                                            test fails as it must; 18 short reset and
+                                            tie nets noted over the glitch bound
+==================================  ======  =============================================
+
+Time and memory
+---------------
+
+The make took 2 h 46 min of wall time (20:31 to 23:17 UTC), and its largest
+process held 26.7 GB (GNU time's maximum resident set). The peaks by part
+are of one process, sampled every 15 s.
+
+==========================  ==========  ==========  ================================
+part                        wall time   peak        note
+==========================  ==========  ==========  ================================
+tile build                  1.3 min     0.7 GB
+tile sign-off               11 min      3.8 GB      beside the top's layout
+top layout to views         11 min      4.4 GB      beside the tile's sign-off
+top sign-off                103 min     25.0 GB     DRC on 548 of 2,736 windows
+own checks                  50 min      8.2 GB      make -k, one after another
+==========================  ==========  ==========  ================================
+
+The arrival spread
+------------------
+
+The clock stage aims each tap at an arrival that the routed trial tree
+showed. Rows 0 and 1 of the grid arrive at 520.6 to 524.8 ps and rows 2 and
+3 at 536.5 to 560.7 ps at SS, so the pair u_tile_1_0 and u_tile_2_0, which
+pass operands across the row boundary, is 21.8 ps apart; the next widest is
+19.0 ps. top_checks_2 had 9.3 ps on the layout before the crossing plan. The
+span buffers now stand locked on the rows at the grid's edges where the
+clock stage also places its buffers, and the final SPEF now comes from
+OpenROAD's extractor. The same final database, extracted by the layout
+tool's own extractor and timed by the same flat check, reads a widest
+spread of 9.2 ps (u_tile_3_1 to u_tile_3_2), so the tree is balanced as the
+clock stage aimed it on the layout tool's extraction, and the miss lies in
+how the two extractors read the long clock wires, which sign-off reads as
+OpenROAD's does. One trial aimed the tree at the routed trial's arrivals on
+OpenROAD's extraction (not kept): it moved the miss to 25.1 ps at SS and
+21.7 ps at FF between u_tile_0_1 and u_tile_0_2, so the offsets alone do
+not carry the difference into the final tree. The top is not signed off by
+the project's own bar.

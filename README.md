@@ -11,76 +11,67 @@ collector, a sequencer and a configuration ring node.
 
 The picture is drawn by `flow/top/picture.tcl` from the routed top.
 
-**Status: not signed off.** The tile has SIGNOFF PASS from whole runs of
-`make signoff` on clean checkouts, the last on commit bf2e532
-(top_signoff_3). In that run the top passed 28 checks and failed
-electrical: 12 pins over the slew limit (404.5 ps against 320) at the ends
-of wires that cross the tile grid side by side. The crossings are now spread
-1 um apart (commit f6875ec, runs/top_crossings.rst), and a sign-off run of
-slack, electrical and rebuilt on a clean build of a9f98b2 (top_r12_sub)
-passes all three, with the worst crossing at 233.5 ps. No whole run of the
-top has been made on that layout, so release 1.0 is not signed off. RTL
-freeze is at commit 9a72303.
+**Status: the sign-off command passes at both levels; one own check misses.**
+One whole `make signoff` on a clean checkout of commit 09ddde1 (layout of
+f8d0dbb, run record top_signoff_4) gave SIGNOFF PASS for `mma_tile` (28
+checks) and for `khaki_mma` (30 checks). Every own check passes but the flat
+timing check at SS, which finds the clocks of two adjacent tiles 21.8 ps
+apart against the specification's 20 ps, so the top is not signed off by the
+project's own bar. Release 1.0 has had no release run. RTL freeze is at
+commit 9a72303.
 
 ## Targets and results
 
-Tile figures come from tile_signoff_3, the tile part of the whole run
-top_signoff_3 on commit bf2e532 (equal to tile_signoff_2), and top figures
-from top_signoff_3 unless another run is named: top_r12_sub is the subset run
-on the final layout. The own checks figures come from the same make as
-top_signoff_3, on its layout. Records are in `runs/`.
+Figures come from the whole run top_signoff_4 on commit 09ddde1, its tile
+part and its own checks, unless another run is named. Records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, setup | 1.0 GHz | tile +12.4 ps; top +25.1 ps (+54.0 ps before the spread crossings) | tile_signoff_3, top_r12_sub, top_signoff_3 |
-| hold, every corner and mode | 0 ps | tile +7.3 ps; top +3.1 ps at FF (+1.9 ps before) | tile_signoff_3, top_r12_sub, top_signoff_3 |
-| slew, capacitance | Liberty and SDC limits | tile pass; top pass, worst crossing 233.5 ps (12 pins over, 404.5 ps, before the spread crossings) | top_r12_sub, top_signoff_3 |
-| accumulate loop, each of the 16 instances, flat | 0 ps | +60.1 ps in every instance | top_signoff_3 |
-| operand hop inside each instance, flat | 0 ps | +245.5 ps in every instance | top_signoff_3 |
-| inside each instance, flat, setup SS / hold FF | 0 ps | +60.1 / +8.1 ps in every instance | top_signoff_3 |
-| every tile edge, flat, setup SS / hold FF | 0 ps | +358.6 / +3.8 ps worst | top_signoff_3 |
-| clock arrival spread, adjacent tiles, SS / FF | 20 ps | 9.3 / 16.8 ps | top_checks_2 |
-| insertion delay, core_clk to any flop or SRAM, SS / FF | 595 ps | 539.5 / 367.3 ps | top_signoff_3 |
-| clock skew over all flops, SS / FF | 100 ps | 50.1 / 49.5 ps | top_signoff_3 |
-| port registers against their mean arrival | 30 ps tile, 50 ps top | tile 7.3 ps, top 17.4 ps | tile_signoff_3, top_signoff_3 |
-| throughput, K = 256, weights used 4 times | 480 of 512 MACs a cycle | 495.5 (482.8 with the hand-over stretched) | top_signoff_2 |
-| tile cells | 26,000 planned | 25,934 synthesized, 27,879 placed | tile_signoff_2 |
-| top cells of its own | 33,600 planned, 34,000 in the limits | 33,556 synthesized, 50,372 placed (448,445 at all levels) | top_signoff_2 |
-| outline | 7,700 and 275,000 um2 | tile 7,614 um2 (110.2 x 69.1 um), top 269,440 um2 | tile_signoff_3, top_signoff_3 |
-| utilization, channels | 58% tile, 53% top, channels at most 10 um | 60.2%, 53.8%, channels 8.0 to 8.1 um | tile_signoff_3, top_signoff_3 |
-| SLVT share | at most 35% a level | tile 0.7%, top 8.3% | top_signoff_3 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.16%; top 1.06% (VDD), an estimate on the SRAMs' stated power; VSS 0.82% | tile_signoff_3, top_signoff_3; VSS top_signoff_2 |
-| hold buffers at the top | about one for nine flops | 1,453 for 10,855 flops (12,720 before) | top_r10 |
-| DRC, LVS, routing | clean | clean at both levels (deck on part of the die) | tile_signoff_3, top_signoff_3 |
-| power, workload at TT | | tile 9.2 mW; top 250.3 mW, 218.2 of it in tiles and SRAMs | tile_signoff_3, top_signoff_3 |
-| scan shift through every chain | pass | pass, 13 chains at the top, 2 in the tile | top_signoff_3 |
+| core clock, SS 0.63 V 100 C, 5% OCV, setup | 1.0 GHz | tile +12.4 ps; top +46.7 ps | top_signoff_4 |
+| hold, every corner and mode | 0 ps | tile +7.3 ps; top +3.4 ps | top_signoff_4 |
+| slew, capacitance | Liberty and SDC limits | pass at both levels; worst top slew 282.6 ps against 319.9 | top_signoff_4 |
+| crossings of the tile grid, slew at SS | 288 ps target | 84 crossings, worst span 249.2 ps, jogs 2.5 um at most | top_signoff_4 (crossing check) |
+| coupled glitch on crossings at reset or clock pins | 0.24 of the supply | 0.00 on both reset spans | top_signoff_4 (crossing check) |
+| accumulate loop, each of the 16 instances, flat | 0 ps | +60.1 ps in every instance | top_signoff_4 |
+| operand hop inside each instance, flat | 0 ps | +245.5 ps in every instance | top_signoff_4 |
+| inside each instance, flat, setup SS | 0 ps | +60.1 ps in every instance | top_signoff_4 |
+| every tile edge, flat, setup SS | 0 ps | +362.1 ps worst | top_signoff_4 |
+| clock arrival spread, adjacent tiles, SS | 20 ps | **21.8 ps, missed** (u_tile_1_0 to u_tile_2_0) | top_signoff_4 |
+| insertion delay, core_clk to any flop or SRAM, SS / FF | 595 ps | 565.8 / 387.2 ps | top_signoff_4 |
+| clock skew over all flops, SS / FF | 100 ps | 76.6 / 60.1 ps | top_signoff_4 |
+| port registers against their mean arrival | 30 ps tile, 50 ps top | tile 7.3 ps, top 20.8 ps | top_signoff_4 |
+| throughput, K = 256, weights used 4 times | 480 of 512 MACs a cycle | 495.5 (482.8 with the hand-over stretched) | top_signoff_4 |
+| tile cells | 26,000 planned | 25,934 synthesized, 27,879 placed | top_signoff_4 |
+| top cells of its own | 33,600 planned, 34,000 in the limits | 33,556 synthesized, 33,549 counted by sign-off without buffers and ties, 50,514 placed | top_signoff_4 |
+| outline | 7,700 and 275,000 um2 | tile 7,614 um2 (110.2 x 69.1 um), top 269,440 um2 | top_signoff_4 |
+| SLVT share | at most 35% a level | tile 0.7%, top 9.0% | top_signoff_4 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.16%; top 1.06% (VDD) and 0.82% (VSS), an estimate on the SRAMs' stated power | top_signoff_4 |
+| DRC, LVS, routing | clean | clean at both levels (deck on part of the die) | top_signoff_4 |
+| power, workload at TT | | tile 9.2 mW; top 250.3 mW | top_signoff_4 |
+| scan shift through every chain | pass | pass, 13 chains at the top, 2 in the tile | top_signoff_4 |
 
-`runs/signoff.csv` holds the figures of the last whole runs, and
-`runs/runs.csv` the table of all runs.
+`runs/signoff.csv` holds the figures that top_signoff_4 recorded, and
+`runs/runs.csv` the table of all runs. The whole make took 2 h 46 min, the
+top's sign-off 103 min of it, and its largest process held 26.7 GB.
 
 ## Open items
 
-- No whole run of the top on the final layout (commit f6875ec). The whole
-  run on bf2e532 failed electrical; on f6875ec only slack, electrical and
-  rebuilt were run (top_r12_sub), and they pass. Its record in
-  `runs/signoff.csv` holds bf2e532's figures, so the next whole run must
-  record again.
-- The Liberty check fails on the top's view: the shortest core_clk
-  insertion reads 9.4 ps under flat timing at SS and 7.7 ps at TT
-  (top_signoff_3). Cause not found.
-- The layout tool's extraction reads the far-end slew of long spans 24 to 39%
-  under sign-off's, so the ECO cannot repair them; the crossings are judged
-  with sign-off's extraction (runs/top_crossings.rst).
-- Design review R17 to R24 on the crossing plan: the later stages can move
-  or resize span buffers and no check lists the spans on the final layout
-  (R19), coupled noise on a reset crossing is not checked (R24), and one
-  crossing ends on a gate (R21).
-- No release run (`make signoff SIGNOFF_RELEASE=--release`) was made, so
-  release 1.0 is not signed off.
-- The tile's released Liberty views are written in the flow mode, the
-  functional mode with scan enable free, so they also hold the shift arcs.
-- The lock check reads N/A in a clean checkout outside the folder that
-  holds the locked limits; CI runs it in place.
+- Clock arrival spread between adjacent tiles: 21.8 ps at SS against 20 ps
+  (u_tile_1_0 to u_tile_2_0), so the flat timing check fails. Rows 0 and 1
+  arrive about 20 ps before rows 2 and 3. The clock stage balances the tree
+  on the layout tool's extraction, on which the same layout reads 9.2 ps;
+  sign-off's extractor reads the long clock wires differently. A trial that
+  aimed the tree at arrivals on OpenROAD's extraction moved the miss to
+  25.1 ps and was not kept (runs/top_signoff_4.rst).
+- The flat timing check at FF did not run inside the make, because its
+  recipe stopped at the SS failure; the Makefile now runs both corners.
+- 18 short reset-tree and tie nets read 0.26 to 0.66 of the supply by the
+  crossing check's glitch bound, which judges crossings only, so they are
+  noted and open (design review R24).
+- No release run (`make signoff SIGNOFF_RELEASE=--release`) and no
+  `make handoff` on the recorded commit, so release 1.0 is not signed off.
+- Surviving mutants are listed by the sign-off's mutant check, whose bars
+  pass.
 - The SRAMs have no GDS in the kit, so the top's GDS holds their abstracts,
   and figures that rest on their typical-only views are estimates.
 
@@ -111,7 +102,8 @@ of each level for chip integration.
 The project needs these installed tools: the machine's `signoff` command,
 which is the project's sign-off; synthesis, layout, simulation and
 equivalence tools, whose versions, commands and the step each runs are in
-`tools/README.rst`; OpenROAD for pictures and parasitics, KLayout for the GDS
+`tools/README.rst`; OpenROAD for pictures, the top's parasitics and the
+crossing check, KLayout for the GDS
 merge, Verilator, and Python 3.
 
 ## Layout of the repository
