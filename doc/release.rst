@@ -121,11 +121,14 @@ project's own checks follow even where a sign-off run has failed, so one pass
 gives every verdict, and the status comes last. They cover the checks' own
 failure cases, reset unknowns, scan shift at both levels, the VT share, flat
 timing and clock insertion at SS and FF, the Liberty views, the abstracts of
-both levels, and the hand-off SDC written and checked on the final layouts.
+both levels, the hand-off SDC written and checked on the final layouts, and
+the crossings of the tile grid on sign-off's extraction.
 The run records each level's figures in ``runs/signoff.csv`` and writes the
 top's feed points into ``signoff/khaki_mma.sources.toml`` from the power grid
-stage. The time and peak memory of each level's run are given in the record
-of the release run.
+stage. On the last whole run (top_signoff_4) the make took 2 h 46 min: 1.3
+min to build the tile, 11 min for the tile's sign-off beside 11 min of the
+top's layout, 103 min for the top's sign-off and 50 min for the own checks.
+Its largest process held 26.7 GB, in the top's sign-off.
 
 ``make handoff`` then writes the views of both levels. ``TILE_RUN`` and
 ``TOP_RUN`` name the run records that the manifests cite, and without them a
@@ -141,22 +144,24 @@ Known limitations
   10% derate. Timing through the SRAMs rests on that view, and the static IR
   drop and the power on the SRAMs' stated power, so these figures are
   estimates (Khaki-MMA integration notes, SRAM models).
-* The tile's Liberty views are written in the layout's ``flow`` mode, which is
-  the functional mode with ``scan_enable`` free, so they also hold the arcs of
-  the shift paths and not the ``func`` mode alone. The top's views are written
-  in the ``func`` mode with ``scan_enable`` held low. Scan shift is timed from
-  the netlist, SPEF and ``shift`` SDC.
-* Each span over the tile grid is 311 um of vertical wire, plus a jog of up to
-  30 um to its line, 1 um from the next span's (Khaki-MMA design
-  specification, Floorplan, Crossings of the tile grid). The layout tool's
-  own extraction reads the far-end slew of such spans 24 to 39% under
-  sign-off's, so the ECO does not see them; they are judged with sign-off's
-  extraction.
-* The later stages can move or resize the span buffers after the plan has
-  placed them, and no check lists the spans on the final layout (Khaki-MMA
-  design review, R19).
-* One crossing, from the sequencer to the command stage (net11238), ends on a
-  gate rather than on a buffer.
+* The Liberty views of both levels hold the ``func`` mode, with
+  ``scan_enable`` held low, and their shortest ``core_clk`` clock tree path
+  ends at a flop, not at the SRAM clock pins, which the tree clocks early.
+  Scan shift is timed from the netlist, SPEF and ``shift`` SDC. The tile's
+  ``flow`` mode views, which the top's layout and sign-off read, are not
+  released.
+* Each span over the tile grid is about 312 um of vertical wire between two
+  locked edge buffers, 1 um from the next span's (Khaki-MMA design
+  specification, Floorplan, Crossings of the tile grid). The ECO and the
+  final SPEF use OpenROAD's extractor, since the layout tool's own read the
+  far-end slew of such spans 24 to 39% under sign-off's.
+* The clock stage balances the tree on the layout tool's extraction. On the
+  released layout two adjacent tiles are 21.8 ps apart at SS with the final
+  SPEF (limit 20 ps), and 9.2 ps apart on the layout tool's extraction
+  (runs/top_signoff_4.rst).
+* 18 short reset-tree and tie nets read 0.26 to 0.66 of the supply by the
+  crossing check's pessimistic glitch bound (0.24); the check judges
+  crossings only (Khaki-MMA design review, R24).
 * The router draws the wires of a non-default rule at the default width, so
   the crossings use no width rule.
 * The DRC deck covers part of the die's windows at each level, as the
@@ -170,8 +175,8 @@ Open items
 The whole release run, ``make signoff SIGNOFF_RELEASE=--release`` on the
 release commit, is recorded in its own run record in ``runs/``. Release 1.0
 is signed off only if that record shows SIGNOFF PASS for ``mma_tile`` and for
-``khaki_mma`` and the project's own checks pass in the same run. The figures
-of the crossings on the released layout come from that run. No release run
-was made on f6875ec: its top has a sign-off run of slack, electrical and
-rebuilt only, and the whole run on bf2e532, the first form of the plan,
-failed electrical. Release 1.0 is therefore not signed off.
+``khaki_mma`` and the project's own checks pass in the same run. The last
+whole run, top_signoff_4 on commit 09ddde1, recorded SIGNOFF PASS at both
+levels, and every own check passed but the flat timing check at SS (adjacent
+tiles 21.8 ps apart against 20 ps). No release run has been made on that
+record, so release 1.0 is not signed off.
