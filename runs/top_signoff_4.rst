@@ -30,8 +30,12 @@ flat timing, SS                     fail    arrival spread 21.8 ps between u_til
                                             loop +60.1 ps, operand hop +245.5 ps,
                                             inside +60.1 / +26.4 ps, tile edges
                                             +362.1 ps setup, in every instance
-flat timing, FF                     not     the recipe stopped after SS; run by hand
-                                    run     on the same build afterwards (below)
+flat timing, FF                     pass    not run inside the make, whose recipe
+                                            stopped after SS; run by hand afterwards
+                                            with the same command on the same build:
+                                            FLAT PASS FF, arrival spread 15.3 ps,
+                                            inside hold +8.1 ps, tile edges hold
+                                            +7.6 ps
 insertion and skew, SS / FF         pass    565.8 / 387.2 ps (limit 595), skew 76.6 /
                                             60.1 ps (limit 100)
 Liberty views against flat timing   pass    LIBERTY PASS at SS, TT and FF
