@@ -76,10 +76,34 @@ clock stage also places its buffers, and the final SPEF now comes from
 OpenROAD's extractor. The same final database, extracted by the layout
 tool's own extractor and timed by the same flat check, reads a widest
 spread of 9.2 ps (u_tile_3_1 to u_tile_3_2), so the tree is balanced as the
-clock stage aimed it on the layout tool's extraction, and the miss lies in
-how the two extractors read the long clock wires, which sign-off reads as
-OpenROAD's does. One trial aimed the tree at the routed trial's arrivals on
-OpenROAD's extraction (not kept): it moved the miss to 25.1 ps at SS and
-21.7 ps at FF between u_tile_0_1 and u_tile_0_2, so the offsets alone do
-not carry the difference into the final tree. The top is not signed off by
-the project's own bar.
+clock stage aimed it on the layout tool's extraction. The clock paths at SS
+on the two extractions show where they part:
+
+=====================================  ==================  ==================
+clock path segment, SS                 layout tool's       OpenROAD's (final
+                                       extraction          SPEF, sign-off)
+=====================================  ==================  ==================
+clk_root_south/Y to clk_south_turn/A   24.4 ps, 77.0 ps    33.0 ps, 102.1 ps
+                                       slew                slew
+clk_south_turn/Y to clk_south/A        32.1 ps, 99.7 ps    39.0 ps, 120.8 ps
+                                       slew                slew
+u_tile_2_0/core_clk                    347.3 ps            367.0 ps
+clk_root_north/Y to clk_north/A        82.5 ps             80.5 ps
+(the 328 um crossing)
+u_tile_1_0/core_clk                    343.0 ps            345.4 ps
+=====================================  ==================  ==================
+
+The south trunk, two long wires at the grid's south edge, reads about 16 ps
+slower on sign-off's extraction and slews more, so rows 2 and 3 arrive about
+20 ps after rows 0 and 1, while the north crossing reads alike on both.
+
+One trial (top_r15, not kept) took the routed trial's arrivals on
+OpenROAD's extraction for the clock stage's offsets. It corrected the south
+half (u_tile_1_0 to u_tile_2_0 2.5 ps apart), but the final tree then put
+the buffer of u_tile_0_1 32 um further from its tile (x 92.2 against
+123.8 um), whose leaf wire read 49.7 ps at 151.5 ps slew, and u_tile_0_1
+and u_tile_0_2 came 25.1 ps apart at SS (21.7 ps at FF). The one-shot
+offsets do not hold where the final tree moves a leaf buffer that far from
+the trial's. A second round of offsets, or a bound on the leaf buffers'
+distance, is the next step. The top is not signed off by the project's own
+bar.

@@ -59,10 +59,11 @@ top's sign-off 103 min of it, and its largest process held 26.7 GB.
 - Clock arrival spread between adjacent tiles: 21.8 ps at SS against 20 ps
   (u_tile_1_0 to u_tile_2_0), so the flat timing check fails. Rows 0 and 1
   arrive about 20 ps before rows 2 and 3. The clock stage balances the tree
-  on the layout tool's extraction, on which the same layout reads 9.2 ps;
-  sign-off's extractor reads the long clock wires differently. A trial that
-  aimed the tree at arrivals on OpenROAD's extraction moved the miss to
-  25.1 ps and was not kept (runs/top_signoff_4.rst).
+  on the layout tool's extraction, on which the same layout reads 9.2 ps,
+  and sign-off's extractor reads the two long wires of the south trunk about
+  16 ps slower. A trial that took the clock offsets from OpenROAD's
+  extraction corrected the south half but moved one tile's leaf buffer 32 um
+  further out, and missed by 25.1 ps; it was not kept (runs/top_signoff_4.rst).
 - The flat timing check at FF did not run inside the make, because its
   recipe stopped at the SS failure. It was run by hand on the same build and
   passes; the Makefile now runs both corners.
