@@ -35,3 +35,4 @@ top_r13,2026-12-24,top,sign-off subset (slack electrical),50.6,0,1.7,0,0,,"commi
 top_r14,2026-12-24,top,sign-off subset (slack electrical rebuilt),46.7,0,3.4,0,0,,"clean build of commit f8d0dbb (final layout): ECO and final SPEF on OpenROAD's extraction, identical to sign-off's; slack, electrical, rebuilt pass; CROSSINGS PASS, worst span 249.2 ps; LIBERTY PASS"
 top_signoff_4,2026-12-24,both,sign-off (clean make signoff),46.7,0,3.4,0,0,7505.7,"commit 09ddde1 (layout of f8d0dbb): SIGNOFF PASS mma_tile (28) and khaki_mma (30); own checks pass but flat timing at SS: adjacent tiles 21.8 ps apart (limit 20), 9.2 ps on the layout tool's extraction; 2 h 46 min, 26.7 GB"
 top_r15,2026-12-24,top,final (own flat check),61.2,0,3.2,0,0,,"clock offsets on OpenROAD's extraction and crossings re-planned after the clock stage's repair (one new span): south half corrected, but u_tile_0_1's leaf buffer 32 um further out, adjacent tiles 25.1 ps SS, 21.7 ps FF; not kept"
+top_r16,2026-12-24,top,final (own flat check),37.5,0,3.3,0,0,,"second routed clock trial on OpenROAD's extraction for the offsets: tile pins within 1.5 ps at SS by estimate; adjacent tiles 19.7 ps SS, 23.2 ps FF (u_tile_1_1 to u_tile_2_1); not kept"

@@ -104,6 +104,11 @@ the buffer of u_tile_0_1 32 um further from its tile (x 92.2 against
 123.8 um), whose leaf wire read 49.7 ps at 151.5 ps slew, and u_tile_0_1
 and u_tile_0_2 came 25.1 ps apart at SS (21.7 ps at FF). The one-shot
 offsets do not hold where the final tree moves a leaf buffer that far from
-the trial's. A second round of offsets, or a bound on the leaf buffers'
-distance, is the next step. The top is not signed off by the project's own
-bar.
+the trial's. A second trial (top_r16, not kept) routed a second trial tree
+built with those offsets and took the final offsets from it: every tile pin
+then aimed within 1.5 ps at SS, and the flat check read 19.7 ps at SS but
+23.2 ps at FF (u_tile_1_1 to u_tile_2_1), since the leaves balance at SS
+alone and the south trunk's extra delay does not scale with the corner as
+the leaves' wire does. Balancing the halves at both corners, or a south
+trunk whose wires both extractors read alike, is the next step. The top is
+not signed off by the project's own bar.

@@ -63,7 +63,9 @@ top's sign-off 103 min of it, and its largest process held 26.7 GB.
   and sign-off's extractor reads the two long wires of the south trunk about
   16 ps slower. A trial that took the clock offsets from OpenROAD's
   extraction corrected the south half but moved one tile's leaf buffer 32 um
-  further out, and missed by 25.1 ps; it was not kept (runs/top_signoff_4.rst).
+  further out, and missed by 25.1 ps. A second routed trial for the offsets
+  met 19.7 ps at SS but read 23.2 ps at FF. Neither was kept
+  (runs/top_signoff_4.rst).
 - The flat timing check at FF did not run inside the make, because its
   recipe stopped at the SS failure. It was run by hand on the same build and
   passes; the Makefile now runs both corners.
