@@ -171,19 +171,19 @@ clock. In scan shift both clocks run at 100 MHz, each from its pin.
 
 The figures come from the flat clock check (scripts/insertion_delay.tcl, run
 as the Makefile's ``checks`` target runs it) on the routed netlists and SPEF
-of top_r10 and of the tile (run record top_checks_2). They are late arrivals from the ``core_clk`` pin,
-with the constraints' port driver and 5% derate, over 97,495 flops (86,640 of
-them in the tiles) and the 8 SRAM clock pins. Skew is taken over the flops
-alone, because the tree may clock the SRAMs early.
+of the whole run top_signoff_4 (commit 09ddde1). They are late arrivals from
+the ``core_clk`` pin, with the constraints' port driver and 5% derate, over
+97,495 flops (86,640 of them in the tiles) and the 8 SRAM clock pins. Skew is
+taken over the flops alone, because the tree may clock the SRAMs early.
 
-=================  ==========================  =================  =======
-corner             flops, earliest and latest  SRAM clock pins    skew
-=================  ==========================  =================  =======
-SS, 0.63 V, 100 C  474.3 and 536.4 ps          see top_checks_2   62.2 ps
-TT, 0.70 V, 25 C   not run                     not run            not run
-FF, 0.77 V, 0 C    314.8 and 369.7 ps          see top_checks_2   54.9 ps
-limit              595 ps                      595 ps             100 ps
-=================  ==========================  =================  =======
+=================  ==========================  =======
+corner             flops, earliest and latest  skew
+=================  ==========================  =======
+SS, 0.63 V, 100 C  489.2 and 565.8 ps          76.6 ps
+TT, 0.70 V, 25 C   not run                     not run
+FF, 0.77 V, 0 C    327.0 and 387.2 ps          60.1 ps
+limit              595 ps                      100 ps
+=================  ==========================  =======
 
 The check takes SS and FF only and was not run at TT. For balancing at TT the
 NPU's clock tool can read the clock tree arcs of ``core_clk`` in the TT
