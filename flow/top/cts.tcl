@@ -74,8 +74,12 @@ set north_y [expr {$grid_y1 + $tile_halo + 0.5}]
 # Trunk: one root by the port drives the north half up the middle channel on
 # M7. Another drives the south half over a wire of the same delay, out west
 # along the south strip and back, so that both halves keep step at every
-# corner. A chain of buffers in its place kept step only at SS.
+# corner. A chain of buffers in its place kept step only at SS. The north half
+# takes a buffer by its root to match the south half's turn, so that both
+# halves pass the same cells. With one buffer fewer, a tree balanced at SS
+# left the north half early at FF, where cells gain more than wires.
 set trunk [clock_buffer clk_root_north $clock_trunk_buffer $grid_middle_x [expr {$south_y - 6.0}] $clock_net]
+set trunk [clock_buffer clk_north_lift $clock_trunk_buffer [expr {$grid_middle_x + 3.0}] [expr {$south_y - 6.0}] $trunk]
 set south_trunk [clock_buffer clk_root_south $clock_trunk_buffer [expr {$grid_middle_x - 3.0}] [expr {$south_y - 6.0}] $clock_net]
 set south_trunk [clock_buffer clk_south_turn $clock_trunk_buffer [expr {$grid_middle_x - $clock_south_turn}] \
   [expr {$south_y - 6.0}] $south_trunk]
@@ -239,8 +243,8 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   dict for {tile arrival} $arrivals {
     set offset $leaf_offset($tile)
     set slope [expr {($arrival - $last_arrival($tile)) / ($offset - $last_offset($tile) + 1e-6)}]
-    if {$slope < 0.02} {
-      set slope 0.02
+    if {$slope < $clock_balance_slope} {
+      set slope $clock_balance_slope
     }
     set last_offset($tile) $offset
     set last_arrival($tile) $arrival

@@ -150,9 +150,13 @@ set clock_gate_cell    ICGx4_ASAP7_75t_L
 # balance of the tiles' tree: first move, rounds, aim and largest move, in
 # um, count, ps and um
 set clock_balance_probe     10.0
-set clock_balance_rounds    4
+set clock_balance_rounds    6
 set clock_balance_tolerance 1.5
 set clock_balance_step      60.0
+# Leaves on one node pull on each other's arrivals, which can make a secant
+# nearly flat. A leaf's own wire adds about 0.5 ps/um at SS, so no secant is
+# taken flatter than this, in ps/um.
+set clock_balance_slope     0.1
 # delay of one stage ahead of a tap at SS, in ps, and rounds to set the counts
 set clock_stage_delay   12.0
 set clock_stage_rounds  6
