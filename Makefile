@@ -232,7 +232,7 @@ CHECKS_SDC_RUN = HANDOFF_DIR=$(CHECKS_SDC) HANDOFF_WORK=$(CHECKS_SDC)/work CHECK
 # Each check is a target of its own, so that make -k runs every one of them
 # after a failure and still ends with an error.
 CHECK_TARGETS := check-expected check-resets check-scan check-vt check-flat check-insertion \
-	check-liberty check-abstract check-handoff-sdc check-crossings
+	check-liberty check-abstract check-handoff-sdc check-crossings check-floorplan-final
 .PHONY: $(CHECK_TARGETS)
 
 checks: $(CHECK_TARGETS)
@@ -250,10 +250,14 @@ check-scan: tile top-final
 check-vt: tile top-final
 	tclsh scripts/vt_share.tcl mma_tile $(TILE_FINAL).v khaki_mma $(TOP_FINAL).v
 
+# Each corner's whole report stays in its log, for the run record's tables.
 check-flat: tile top-final
+	mkdir -p $(CHECKS)
 	status=0; for corner in SS FF; do \
 		CORNER=$$corner TOP_NETLIST=$(TOP_FINAL).v TILE_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
-		TILE_SPEF=$(TILE_FINAL).spef SDC=constraints/khaki_mma.sdc sta -no_init -exit scripts/flat_timing.tcl || status=1; \
+		TILE_SPEF=$(TILE_FINAL).spef SDC=constraints/khaki_mma.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+		> $(CHECKS)/flat_$$corner.log 2>&1 || status=1; \
+		grep -E '^(FAIL|FLAT) ' $(CHECKS)/flat_$$corner.log || { echo "FLAT FAIL $$corner: no verdict"; status=1; }; \
 	done; exit $$status
 
 check-insertion: tile top-final
@@ -261,6 +265,20 @@ check-insertion: tile top-final
 		CORNER=$$corner TOP_NETLIST=$(TOP_FINAL).v TILE_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
 		TILE_SPEF=$(TILE_FINAL).spef SDC=constraints/khaki_mma.sdc sta -no_init -exit scripts/insertion_delay.tcl || status=1; \
 	done; exit $$status
+
+# The floorplan targets held against the final layouts, where CI holds them
+# against the placed ones
+FLOORPLAN_RUN = openroad -no_init -threads 4 -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-final: tile top-final
+	mkdir -p $(CHECKS)
+	status=0; \
+	LEVEL=mma_tile DEF=$(TILE_FINAL).def SETTINGS=flow/tile/settings.tcl \
+		$(FLOORPLAN_RUN) > $(CHECKS)/floorplan_mma_tile.log 2>&1 || status=1; \
+	LEVEL=khaki_mma DEF=$(TOP_FINAL).def SETTINGS=flow/top/settings.tcl EXTRA_LEFS=$(TILE_VIEWS)/mma_tile.lef \
+		$(FLOORPLAN_RUN) > $(CHECKS)/floorplan_khaki_mma.log 2>&1 || status=1; \
+	grep -h -E '^(FAIL|FLOORPLAN) ' $(CHECKS)/floorplan_mma_tile.log $(CHECKS)/floorplan_khaki_mma.log; \
+	exit $$status
 
 check-liberty: tile top-final
 	mkdir -p $(CHECKS)

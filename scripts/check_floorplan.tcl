@@ -1,4 +1,4 @@
-# Floorplan and scan targets of one level, held against its placed DEF and its flow settings
+# Floorplan and scan targets of one level, held against its placed or final DEF and its flow settings
 #
 # Run in openroad:
 #   LEVEL=mma_tile DEF=placed.def SETTINGS=flow/tile/settings.tcl \
@@ -43,8 +43,9 @@ set targets {
   }
 }
 
-# Utilization at global placement may sit this many points from the target,
-# since scan cells and taps are in and repair buffers are not.
+# Utilization may sit this many points from the target, since scan cells and
+# taps are in at global placement and repair buffers are not, and the final
+# layout adds the clock tree and hold buffers. Fillers are not counted.
 set utilization_tolerance 3.0
 
 # A PE's cells may spread over this much more than its planned region.
@@ -256,6 +257,9 @@ set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -557,6 +561,7 @@ if {$level eq "khaki_mma"} {
   set faults {}
   set channels {}
   set widest 0.0
+  set narrowest ""
   for {set r 0} {$r < $rows} {incr r} {
     for {set c 0} {$c < $columns} {incr c} {
       set tile [$block findInst u_tile_${r}_${c}]
@@ -578,7 +583,9 @@ if {$level eq "khaki_mma"} {
           set gap [um [expr {[$box yMin] - [$other yMax]}]]
           lappend channels [list [expr {max([$box xMin], [$other xMin])}] [$other yMax] [expr {min([$box xMax], [$other xMax])}] [$box yMin]]
         }
+        puts [format "     channel u_tile_%d_%d [$neighbor getName] %.2f um" $r $c $gap]
         set widest [expr {max($widest, $gap)}]
+        set narrowest [expr {$narrowest eq "" ? $gap : min($narrowest, $gap)}]
         if {$gap < 0 || $gap > $limit} {
           lappend faults [format "u_tile_%d_%d to [$neighbor getName]: %.2f um" $r $c $gap]
         }
@@ -586,7 +593,7 @@ if {$level eq "khaki_mma"} {
     }
   }
   report_item tiles/channels [expr {![llength $faults]}] \
-    [expr {[llength $faults] ? [some $faults] : [format "tiles in a %d x %d grid, channels at most %.2f um (limit %g)" $rows $columns $widest $limit]}]
+    [expr {[llength $faults] ? "[some $faults] (limit $limit)" : [format "tiles in a %d x %d grid, %d channels of %.2f to %.2f um (limit %g)" $rows $columns [llength $channels] $narrowest $widest $limit]}]
 
   set crowded {}
   foreach inst [expr {$placed ? $cells : {}}] {
