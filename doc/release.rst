@@ -121,8 +121,15 @@ project's own checks follow even where a sign-off run has failed, so one pass
 gives every verdict, and the status comes last. They cover the checks' own
 failure cases, reset unknowns, scan shift at both levels, the VT share, flat
 timing and clock insertion at SS and FF, the Liberty views, the abstracts of
-both levels, the hand-off SDC written and checked on the final layouts, and
-the crossings of the tile grid on sign-off's extraction.
+both levels, the hand-off SDC written and checked on the final layouts, the
+crossings of the tile grid on sign-off's extraction, and the floorplan
+targets held against the final layouts of both levels. The flat timing and
+final floorplan logs stay in ``build/checks``, and ``scripts/flat_tables.py``
+turns them into the run record's tables of slack in each instance, clock
+arrival between adjacent tiles, utilization and channels::
+
+   python3 scripts/flat_tables.py build/checks --run RUN --commit COMMIT --output runs/RUN_tables.rst
+
 The run records each level's figures in ``runs/signoff.csv`` and writes the
 top's feed points into ``signoff/khaki_mma.sources.toml`` from the power grid
 stage. On the last whole run (top_signoff_4) the make took 2 h 46 min: 1.3
