@@ -1008,7 +1008,65 @@ module khaki_mma_tb;
         reg_check(REG_ERROR_LOG);
       end
     end
+    inject_sweep();
     reg_check(REG_INJECT);
+  endtask
+
+  // Nine blocks that flip every physical column of every tile once, the spare included.
+  // Block b arms physical column b of all sixteen tiles, on row (b + tile row + tile
+  // column) mod 4 of each, so the four tiles of a tile row flip different rows and each
+  // tile's flips move through all its rows. The spare is reached in the last block, through
+  // a bypassed column in every tile and an arm on logical column 7. The unloads check every
+  // flipped value and the log is read once at the end.
+  task automatic inject_sweep();
+    logic [31:0] low;
+    logic [31:0] high;
+
+    wait_host_idle();
+    reg_write(REG_ERROR_LOG, 32'h8000_0000);
+    for (int b = 0; b < 9; b++) begin
+      int set;
+      int k;
+      int side;
+      int slot;
+
+      wait_host_idle();
+      if (b == 8) begin
+        low = '0;
+        high = '0;
+        for (int t = 0; t < 8; t++) begin
+          low[4*t +: 4] = {1'b1, 3'(t)};
+          high[4*t +: 4] = {1'b1, 3'(t)};
+        end
+        sync_config(model.control, low, high);
+      end
+
+      // Operands and load first, so the load runs while the arms are written
+      set = extra_set;
+      extra_set = (extra_set + 1 < SETS) ? extra_set + 1 : record_count;
+      model.make_act(set, rand32(), KIND_RANDOM);
+      model.make_wgt(set, rand32(), KIND_RANDOM);
+      k = urange(1, 8);
+      side = stream_index % 2;
+      slot = stream_index % 8;
+      stream_index++;
+      issue_load(side[0], 1, 0, (k + 1) / 2, set, side[0], 1, 0, k, set);
+
+      for (int t = 0; t < TILES; t++) begin
+        int row;
+        int column;
+        row = 4 * (t / 4) + (b + t / 4 + t % 4) % 4;
+        column = 8 * (t % 4) + ((b < 8) ? b : 7);
+        reg_write(REG_INJECT, {1'b1, 17'd0, 4'(row), 5'(column), 5'(urange(0, 31))});
+      end
+      issue_compute(side[0], side[0], k, slot, 1, 1, set, set);
+      issue_unload(slot);
+    end
+    wait_host_idle();
+    reg_check(REG_ERROR_LOG);
+    if (irq_fault !== model.irq())
+      fail($sformatf("irq_fault %b after the injection sweep, expected %b", irq_fault, model.irq()));
+    note($sformatf("injection sweep: ERROR_LOG %08x", model.error_log()));
   endtask
 
   task automatic run_slots();
