@@ -74,8 +74,9 @@ top's sign-off 103 min of it, and its largest process held 26.7 GB.
   noted and open (design review R24).
 - No release run (`make signoff SIGNOFF_RELEASE=--release`) and no
   `make handoff` on the recorded commit, so release 1.0 is not signed off.
-- Surviving mutants are listed by the sign-off's mutant check, whose bars
-  pass.
+- The mutant bars pass. Seven survivors of the whole run change no port
+  value that the interface fixes, and runs/mutants_1.rst gives the reason
+  for each.
 - The SRAMs have no GDS in the kit, so the top's GDS holds their abstracts,
   and figures that rest on their typical-only views are estimates.
 
