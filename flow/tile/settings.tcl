@@ -25,6 +25,7 @@ set grid_columns 9
 set region_channel 1.08
 
 # pins
+set scan_out_buffer BUFx6f_ASAP7_75t_L
 set edge_pin_layer M4
 set edge_pin_pitch 0.048
 set edge_pin_offset 0.012
