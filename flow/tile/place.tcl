@@ -22,12 +22,15 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 # The scan outputs leave from the south edge into a channel where the top can
 # place no buffer, so their wire runs over the next tile row to a strip (82 um
 # at the top's centre). Behind a BUFx2 that wire came 4 ps over the slew limit
-# at SS, so their port buffers are stronger.
+# at SS, so their port buffers are stronger, and kept so, since the repairs
+# below had sized one down to a delay cell.
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
     foreach iterm [[$bterm getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
-        [$iterm getInst] swapMaster [[ord::get_db] findMaster $scan_out_buffer]
+        set inst [$iterm getInst]
+        $inst swapMaster [[ord::get_db] findMaster $scan_out_buffer]
+        $inst setDoNotTouch 1
       }
     }
   }
