@@ -5,8 +5,8 @@ The architecture was reviewed before design work started, by working concrete
 cases through it and recomputing its budgets. Findings R1 to R11 came from the
 first pass and R12 to R16 from a second pass over the corrected architecture.
 R17 to R24 come from a review of the crossing plan for the tile grid against
-its trial build (figures at SS with extracted wires). Their fixes are built
-into the final layout, and the one part still open is marked so.
+its trial build (figures at SS with extracted wires), and R25 from the first
+whole sign-off run. Their fixes are built into the final layout.
 The fixes below are part of the Khaki-MMA design specification and, where they
 show at the ports, of the Khaki-MMA interface. Bench runs are runs of the
 top-level testbench chosen with ``+test=NAME``.
@@ -338,6 +338,25 @@ top-level testbench chosen with ``+test=NAME``.
        pessimistic bound, and are noted by the check but not judged.
      - the crossing check, whose glitch bound is 0.24 of the supply, in the
        whole run
+
+   * - R25
+     - In the whole run top_signoff_4, u_tile_1_0 and u_tile_2_0 receive the
+       clock 21.8 ps apart at SS, against the 20 ps that the tiles' hop hold
+       budget assumes, while the layout tool's extraction of the same layout
+       reads 9.2 ps. The tree was balanced on that extraction. The south
+       half's turned trunk runs on M6 along the south strip, where coupling
+       is 43% of its capacitance, and sign-off's extractor reads it about
+       16 ps slower. The north half also passes one buffer fewer, so a
+       balance at SS parts at FF (top_r16: 19.7 ps at SS, 23.2 ps at FF).
+     - high
+     - Both halves pass the same cells (a lift buffer by the north root).
+       The routed trial of the tree is extracted and timed as sign-off does
+       it, at SS and at FF, and each tile pin's offset shares out what FF
+       reads apart from SS. A trunk built alike by construction could not be
+       made: the router did not follow guides for a loop over the grid
+       (top_r17) and drew a non-default rule at the default width (top_r18).
+     - the flat timing check at SS and FF: 13.4 and 11.8 ps in the trial
+       build top_r20, and in the whole run
 
 The first pass also noted that the weight SRAMs have all their pins on the
 macro's west edge, so they can face west or east but not south toward the

@@ -644,13 +644,31 @@ from the pin to the two halves of the die, a leaf for each tile, and taps
 that carry the top's registers and SRAMs.
 
 *Trunk.* Two root buffers stand by the ``core_clk`` pin in the south strip.
-One drives the north half up the middle channel on M7. The other drives the
-south half over a turned trunk, out west along the south strip to a turn
-buffer and back to the middle, so that its wire has the delay of the north
-trunk. A wire keeps step with a wire at every corner, where a chain of
-buffers in its place kept step only at SS. The turn's distance is set by
-secant steps until both halves reach their nodes together (177.8 um from the
-middle in top_r10, 0.1 ps apart on the estimate).
+One drives a lift buffer beside it, which drives the north half up the middle
+channel on M7. The other drives the south half over a turned trunk, out west
+along the south strip to a turn buffer and back to the middle, so that its
+wire has the delay of the north crossing. A wire keeps step with a wire at
+every corner, where a chain of buffers in its place kept step only at SS. For
+the same reason both halves pass the same cells, a root, the lift or the turn
+and the half buffer (BUFx24 each). With the north half one buffer short, the
+turn buffer's delay, which falls more from SS to FF than a wire's, would part
+the halves at FF once they are balanced at SS. The turn's distance is set by
+secant steps until both halves reach their nodes together on the estimate.
+
+The two halves cannot be the same wire. The pin is in the south strip, and
+the channels carry no cells, so the south half can add its length only along
+its strip (M6, across) or in a loop over the grid that turns in a channel
+with no buffer at the turn. Two trials of a trunk built alike by construction
+failed at the router. Route guides for a loop up the middle channel on M7 and
+back (top_r17) were not followed: the detailed router joined the south root
+to its half buffer directly, 9.1 um against 321.9 um planned. A non-default
+rule of double width and four spacings on the trunk (top_r18) was drawn at
+the default width, while the estimate priced the wire at double width, and
+the halves came out 19.5 ps apart at SS. The difference that stays between
+the halves is mostly coupling. In the south strip it was 43% of the turned
+trunk's capacitance, against 1% on the north crossing, and the layout tool's
+extractor read it about 16 ps lighter than sign-off's (top_signoff_4). The
+routed trial below therefore reads the tree with sign-off's extractor.
 
 *Tile leaves.* Each half spreads along its strip in an H, through a half
 buffer at the middle and a node buffer between each pair of tile columns, to
@@ -686,10 +704,20 @@ gates (ICGx4) drive their registers unbuffered. top_r10 has 23 taps, aimed at
 placement estimate, with the clock wires priced at the values of M6 and M7,
 where the router puts them (about 12 ohm/um against the platform's average of
 51). What the estimate still misses is measured on a routed trial. The whole
-tree is built once, routed and extracted, and for each half, tile pin and tap
-the routed arrival less its estimate is kept as an offset. The final tree is
-then built again on the same placement, with each estimate aimed at the
-wanted arrival less its offset, and routed.
+tree is built once and routed, and then extracted and timed as sign-off does
+it, with OpenROAD's extractor and OpenSTA, at SS and at FF, one corner a run.
+For each half, tile pin and tap the SS arrival less its estimate is kept as an
+offset. The final tree is then built again on the same placement, with each
+estimate aimed at the wanted arrival less its offset, and routed.
+
+A tile pin's offset also takes a share of what FF reads apart from SS, so
+that the adjacent-tile spread is balanced at both corners rather than at SS
+alone. With r the ratio of the mean FF arrival to the mean SS arrival over the
+16 tile pins, each pin's residue is its FF arrival less r times its SS
+arrival. Moving a pin's SS aim by d moves its FF arrival by about r d, so a
+pin whose residue lies e above the mean residue is aimed e / (1 + r) earlier
+at SS, which leaves it e / (1 + r) off at both corners. In top_r19, r was
+0.72 and the shares 1.2 ps at most.
 
 The channels carry no supply rails and no taps, so no clock buffer stands in
 them. Every buffer of the tree is placed in the strips around the grid, the
