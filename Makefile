@@ -232,7 +232,7 @@ CHECKS_SDC_RUN = HANDOFF_DIR=$(CHECKS_SDC) HANDOFF_WORK=$(CHECKS_SDC)/work CHECK
 # Each check is a target of its own, so that make -k runs every one of them
 # after a failure and still ends with an error.
 CHECK_TARGETS := check-expected check-resets check-scan check-vt check-flat check-insertion \
-	check-liberty check-abstract check-handoff-sdc check-crossings
+	check-liberty check-abstract check-handoff-sdc check-crossings check-glitch
 .PHONY: $(CHECK_TARGETS)
 
 checks: $(CHECK_TARGETS)
@@ -280,6 +280,18 @@ check-crossings: tile top-final
 	grep -E '^(FAIL|NOTE|CROSSINGS)' $(CHECKS)/crossings.log; \
 	$(CROSSINGS_RUN) CROSSINGS_LOG=$(CHECKS)/crossings.log CROSSINGS_WORK=$(CHECKS)/crossings_bad \
 		scripts/crossings_bad_input || status=1; \
+	exit $$status
+
+# Coupled glitch on every net into a clock or an asynchronous set or reset
+# pin, at both levels and at SS and FF, on sign-off's netlists and
+# extraction, then the same check with one reset net coupled 50 times as
+# strongly, which must fail
+check-glitch: tile top-final
+	mkdir -p $(CHECKS)
+	GLITCH_WORK=$(CHECKS)/glitch sta -no_init -exit scripts/check_glitch.tcl > $(CHECKS)/glitch.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|FAULT|VICTIMS|GLITCH)' $(CHECKS)/glitch.log; \
+	GLITCH_GOOD_LOG=$(CHECKS)/glitch/khaki_mma_SS.log GLITCH_BAD_WORK=$(CHECKS)/glitch_bad \
+		scripts/glitch_bad_input || status=1; \
 	exit $$status
 
 check-abstract: tile top-final

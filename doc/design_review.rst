@@ -333,11 +333,16 @@ top-level testbench chosen with ``+test=NAME``.
        of the supply is derived from the receiving flop's trip points (half
        the smallest margin, 0.486 for a rising clock at FF), and the crossing
        check estimates every crossing that reaches a reset or clock pin:
-       both reset spans read 0.00. Open: 18 short reset-tree and tie nets
-       (1 to 69 um, outside the plan) read 0.26 to 0.66 by the same
-       pessimistic bound, and are noted by the check but not judged.
-     - the crossing check, whose glitch bound is 0.24 of the supply, in the
-       whole run
+       both reset spans read 0.00. A glitch check now judges every net into
+       a clock or asynchronous pin at both levels, at SS and FF, with the
+       driver's holding resistance and the path resistance to the farthest
+       load (Khaki-MMA design specification, Coupled glitch at clock and
+       reset pins). Open: in the whole run top_signoff_4 it reads 53 top
+       nets over the limit, 44 clock-tree nets coupled to other branches of
+       the same tree (up to 0.55) and 9 reset-tree and tie nets (up to
+       0.42). The tile reads 0.21 at worst.
+     - the glitch check (``make check-glitch``) and the crossing check,
+       both with a limit of 0.24 of the supply, in the whole run
 
 The first pass also noted that the weight SRAMs have all their pins on the
 macro's west edge, so they can face west or east but not south toward the

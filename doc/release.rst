@@ -159,9 +159,9 @@ Known limitations
   released layout two adjacent tiles are 21.8 ps apart at SS with the final
   SPEF (limit 20 ps), and 9.2 ps apart on the layout tool's extraction
   (runs/top_signoff_4.rst).
-* 18 short reset-tree and tie nets read 0.26 to 0.66 of the supply by the
-  crossing check's pessimistic glitch bound (0.24); the check judges
-  crossings only (Khaki-MMA design review, R24).
+* The glitch check reads 53 nets of the top over 0.24 of the supply at SS
+  or FF, 44 in the clock tree and 9 in the reset tree (run top_signoff_4,
+  Khaki-MMA design specification, Coupled glitch at clock and reset pins).
 * The router draws the wires of a non-default rule at the default width, so
   the crossings use no width rule.
 * The DRC deck covers part of the die's windows at each level, as the

@@ -620,6 +620,66 @@ the command stage north would remove the largest group, but the command
 pins stay on the south edge and the stage stays beside them for the command
 port's budget.
 
+Coupled glitch at clock and reset pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The glitch check of the sign-off (``make check-glitch``) judges every net at
+both levels that ends on a clock pin (flops, clock gates, the SRAMs and the
+tiles' ``core_clk``) or on an asynchronous set or reset pin, together with
+the nets that reach such a pin through buffers and inverters. It reads
+sign-off's netlist and extraction of each level at SS and at FF, and fails
+on a net over 0.24 of the supply, the limit of the crossing check above.
+
+The victim is taken as quiet and held by its driver while every neighbour
+ramps the same way at once. Each neighbour i injects C\ :sub:`c,i` dV/dt
+over its ramp t\ :sub:`i`, the fastest slew that timing reads on it at that
+corner, turned into a whole ramp from the Liberty thresholds (a 10 to 90%
+slew over 0.8). The peak is then bounded by the smaller of
+
+* the charge-sharing bound, the switching coupling over the net's whole
+  capacitance (wire, coupling and load pins), which the net reaches only
+  with its driver open, and
+* Devgan's bound R sum C\ :sub:`c,i` / t\ :sub:`i`, the level that the
+  injected current settles to for an unending ramp, which the response of
+  an RC tree never passes. R is the driver's holding resistance plus the
+  wire resistance to the farthest load, which bounds the transfer
+  resistance from any node of the net to any load.
+
+For one pole the peak is (R C\ :sub:`c` / t)(1 - exp(-t / R C)), which lies
+under both. The holding resistance is the slope of the driver's delay table
+over its two largest loads. The kit's transistor models in ngspice read a
+lower chord resistance at 0.24 of the supply for every buffer that drives a
+victim (BUFx2 at SS: 2.31 kohm held high against a slope of 2.6 kohm), and a
+chord resistance only grows until the device saturates, so the linear
+result is a bound as long as it stays under the limit. Tie cells have no
+table and take their chord resistance directly (TIEHIx1 6.83 kohm at SS and
+3.08 kohm at FF, TIELOx1 4.66 and 2.50 kohm). A net without a driver model,
+a coupled node outside every net, a neighbour without a slew or a line of
+the extraction that does not parse fails the check. The bound still leaves
+out the timing windows of the neighbours, so two branches of one clock tree
+count as switching against each other.
+
+In the whole run top_signoff_4 (sign-off's extraction of the tile and of the
+top) the check reads:
+
+=========  ======  ==========  ==========  =============  =============
+level      corner  reset nets  clock nets  over 0.24      worst
+=========  ======  ==========  ==========  =============  =============
+mma_tile   SS      0           339         0              0.171
+mma_tile   FF      0           339         0              0.212
+khaki_mma  SS      98          880         43             0.554
+khaki_mma  FF      98          880         51             0.533
+=========  ======  ==========  ==========  =============  =============
+
+The tile has no asynchronous pins. At the top 53 nets are over at one
+corner or both, 44 of them in the clock tree and 9 in the reset tree. The
+clock nets couple mostly to other branches of the same tree, routed side
+by side on M6 and M7 (``clk_south_west_out``, a BUFx16f, couples 22.3 fF
+of its 40.2 fF, 8.3 fF of it to ``clk_south_west_ports_stage_0_out``).
+The reset nets are buffer and tie nets of the tile and unit reset
+synchronizers, for example ``net11513`` (BUFx4f, 4.8 fF of 11.3 fF coupled,
+0.34 at SS and 0.42 at FF).
+
 The command, load, unload and interrupt pins are on the south edge, with load
 at the west end, unload at the east end and command in the middle, together
 with ``core_clk``, ``core_rst_n``, ``scan_enable``, ``irq_fault`` and the top's
