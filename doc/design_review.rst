@@ -337,10 +337,10 @@ top-level testbench chosen with ``+test=NAME``.
        a clock or asynchronous pin at both levels, at SS and FF, with the
        driver's holding resistance and the path resistance to the farthest
        load (Khaki-MMA design specification, Coupled glitch at clock and
-       reset pins). Open: in the whole run top_signoff_4 it reads 53 top
-       nets over the limit, 44 clock-tree nets coupled to other branches of
-       the same tree (up to 0.55) and 9 reset-tree and tie nets (up to
-       0.42). The tile reads 0.21 at worst.
+       reset pins). Open: in the whole run top_signoff_4 it reads 55 top
+       nets over the limit, 45 clock-tree nets coupled to other branches of
+       the same tree (up to 0.55) and 10 reset-tree and tie nets (up to
+       0.42). The tile reads 0.22 at worst.
      - the glitch check (``make check-glitch``) and the crossing check,
        both with a limit of 0.24 of the supply, in the whole run
 

@@ -159,8 +159,8 @@ Known limitations
   released layout two adjacent tiles are 21.8 ps apart at SS with the final
   SPEF (limit 20 ps), and 9.2 ps apart on the layout tool's extraction
   (runs/top_signoff_4.rst).
-* The glitch check reads 53 nets of the top over 0.24 of the supply at SS
-  or FF, 44 in the clock tree and 9 in the reset tree (run top_signoff_4,
+* The glitch check reads 55 nets of the top over 0.24 of the supply at SS
+  or FF, 45 in the clock tree and 10 in the reset tree (run top_signoff_4,
   Khaki-MMA design specification, Coupled glitch at clock and reset pins).
 * The router draws the wires of a non-default rule at the default width, so
   the crossings use no width rule.

@@ -647,11 +647,12 @@ slew over 0.8). The peak is then bounded by the smaller of
 
 For one pole the peak is (R C\ :sub:`c` / t)(1 - exp(-t / R C)), which lies
 under both. The holding resistance is the slope of the driver's delay table
-over its two largest loads. The kit's transistor models in ngspice read a
-lower chord resistance at 0.24 of the supply for every buffer that drives a
-victim (BUFx2 at SS: 2.31 kohm held high against a slope of 2.6 kohm), and a
-chord resistance only grows until the device saturates, so the linear
-result is a bound as long as it stays under the limit. Tie cells have no
+over its two largest loads, times 1.2. The kit's transistor models in
+ngspice read the chord resistance at 0.24 of the supply up to 15% above the
+bare slope on the largest buffers (BUFx24 at SS: 290 against 253 ohm) and
+under it from BUFx2 to BUFx12f (BUFx2: 2.31 against 2.54 kohm). A chord
+resistance only grows until the device saturates, so the linear result is
+a bound as long as it stays under the limit. Tie cells have no
 table and take their chord resistance directly (TIEHIx1 6.83 kohm at SS and
 3.08 kohm at FF, TIELOx1 4.66 and 2.50 kohm). A net without a driver model,
 a coupled node outside every net, a neighbour without a slew or a line of
@@ -665,20 +666,20 @@ top) the check reads:
 =========  ======  ==========  ==========  =============  =============
 level      corner  reset nets  clock nets  over 0.24      worst
 =========  ======  ==========  ==========  =============  =============
-mma_tile   SS      0           339         0              0.171
-mma_tile   FF      0           339         0              0.212
-khaki_mma  SS      98          880         43             0.554
-khaki_mma  FF      98          880         51             0.533
+mma_tile   SS      0           339         0              0.186
+mma_tile   FF      0           339         0              0.223
+khaki_mma  SS      98          880         44             0.554
+khaki_mma  FF      98          880         53             0.533
 =========  ======  ==========  ==========  =============  =============
 
-The tile has no asynchronous pins. At the top 53 nets are over at one
-corner or both, 44 of them in the clock tree and 9 in the reset tree. The
+The tile has no asynchronous pins. At the top 55 nets are over at one
+corner or both, 45 of them in the clock tree and 10 in the reset tree. The
 clock nets couple mostly to other branches of the same tree, routed side
 by side on M6 and M7 (``clk_south_west_out``, a BUFx16f, couples 22.3 fF
 of its 40.2 fF, 8.3 fF of it to ``clk_south_west_ports_stage_0_out``).
 The reset nets are buffer and tie nets of the tile and unit reset
 synchronizers, for example ``net11513`` (BUFx4f, 4.8 fF of 11.3 fF coupled,
-0.34 at SS and 0.42 at FF).
+0.38 at SS and 0.42 at FF).
 
 The command, load, unload and interrupt pins are on the south edge, with load
 at the west end, unload at the east end and command in the middle, together

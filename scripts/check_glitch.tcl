@@ -233,11 +233,13 @@ proc async_pins {cell} {
 
 # Holding resistance in ohm of a driving cell's output: the slope of its
 # delay table over the two largest loads at the smallest input slew, the
-# larger of rise and fall over every arc into the pin. At 0.24 of the supply
-# the chord resistance that ngspice reads with the kit's models is below it
-# for every driver seen (BUFx2: 2.31 kohm at SS against a slope of 2.6).
-# Tie cells have no table, so their chord resistance at 0.24 of the supply
+# larger of rise and fall over every arc into the pin, times 1.2. The chord
+# resistance at 0.24 of the supply that ngspice reads with the kit's models
+# (scripts/holding_resistance) exceeds the bare slope by up to 15% on the
+# largest buffers (BUFx24 at SS: 290 against 253 ohm), while it stays under
+# it on BUFx2 to BUFx12f. Tie cells have no table, so their chord resistance
 # is taken from ngspice directly.
+set slope_factor 1.2
 set tie_holding {
   SS {TIEHIx1_ASAP7_75t_L 6830 TIELOx1_ASAP7_75t_L 4660 TIEHIx1_ASAP7_75t_SL 6830 TIELOx1_ASAP7_75t_SL 4660}
   FF {TIEHIx1_ASAP7_75t_L 3080 TIELOx1_ASAP7_75t_L 2510 TIEHIx1_ASAP7_75t_SL 3080 TIELOx1_ASAP7_75t_SL 2510}
@@ -286,6 +288,9 @@ proc holding_resistance {cell pin} {
         set worst $slope
       }
     }
+  }
+  if {$worst ne ""} {
+    set worst [expr {$worst * $::slope_factor}]
   }
   dict set holding $cell/$pin $worst
   return $worst
