@@ -294,6 +294,20 @@ check-glitch: tile top-final
 		scripts/glitch_bad_input || status=1; \
 	exit $$status
 
+# Holding resistance of every cell that drives a net of the glitch check,
+# from the kit's transistor models (outside the checks, since it takes a
+# few minutes and its table is kept in scripts/)
+GLITCH_DRIVERS := $(foreach cell,BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24 \
+	ICGx4 ICGx8DC TIEHIx1 TIELOx1,$(cell)_ASAP7_75t_L) \
+	$(foreach cell,BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx16f ICGx6p67DC ICGx8DC INVx1 DFFASRHQNx1,$(cell)_ASAP7_75t_SL) \
+	BUFx4_ASAP7_75t_R
+
+.PHONY: holding-table
+holding-table:
+	mkdir -p $(CHECKS)
+	HOLDING_JOBS=4 scripts/holding_resistance $(CHECKS)/holding $(GLITCH_DRIVERS) > $(CHECKS)/holding_resistance.tsv
+	mv $(CHECKS)/holding_resistance.tsv scripts/holding_resistance.tsv
+
 check-abstract: tile top-final
 	tclsh scripts/check_abstract.tcl mma_tile $(TILE_VIEWS)/mma_tile.lef $(TILE_FINAL).def $(TILE_FINAL).v \
 		$(TILE_LIBS) $(TILE_FLOW_LIBS)

@@ -336,11 +336,14 @@ top-level testbench chosen with ``+test=NAME``.
        both reset spans read 0.00. A glitch check now judges every net into
        a clock or asynchronous pin at both levels, at SS and FF, with the
        driver's holding resistance and the path resistance to the farthest
-       load (Khaki-MMA design specification, Coupled glitch at clock and
-       reset pins). Open: in the whole run top_signoff_4 it reads 55 top
-       nets over the limit, 45 clock-tree nets coupled to other branches of
-       the same tree (up to 0.55) and 10 reset-tree and tie nets (up to
-       0.42). The tile reads 0.22 at worst.
+       load, and simulates every net over Devgan's bound on its own
+       extraction with each driver's holding resistance from the kit's
+       transistor models (Khaki-MMA design specification, Coupled glitch
+       at clock and reset pins). Open: in the whole run top_signoff_4 it
+       reads 29 top nets failing, 27 clock-tree nets coupled to other
+       branches of the same tree (up to 0.56 at FF), the reset net
+       ``net11513`` (0.25 at FF) and the synchronizer output ``_00237_``,
+       unjudged at SS since DFFASRHQNx1 has no holding resistance there. The tile reads 0.21 at worst.
      - the glitch check (``make check-glitch``) and the crossing check,
        both with a limit of 0.24 of the supply, in the whole run
 

@@ -159,8 +159,10 @@ Known limitations
   released layout two adjacent tiles are 21.8 ps apart at SS with the final
   SPEF (limit 20 ps), and 9.2 ps apart on the layout tool's extraction
   (runs/top_signoff_4.rst).
-* The glitch check reads 55 nets of the top over 0.24 of the supply at SS
-  or FF, 45 in the clock tree and 10 in the reset tree (run top_signoff_4,
+* The glitch check fails 29 nets of the top at SS or FF after simulating
+  each on its own extraction: 27 clock-tree nets and ``net11513`` over 0.24
+  of the supply, and the synchronizer output ``_00237_``, which it cannot
+  judge at SS (run top_signoff_4,
   Khaki-MMA design specification, Coupled glitch at clock and reset pins).
 * The router draws the wires of a non-default rule at the default width, so
   the crossings use no width rule.

@@ -631,55 +631,81 @@ sign-off's netlist and extraction of each level at SS and at FF, and fails
 on a net over 0.24 of the supply, the limit of the crossing check above.
 
 The victim is taken as quiet and held by its driver while every neighbour
-ramps the same way at once. Each neighbour i injects C\ :sub:`c,i` dV/dt
-over its ramp t\ :sub:`i`, the fastest slew that timing reads on it at that
-corner, turned into a whole ramp from the Liberty thresholds (a 10 to 90%
-slew over 0.8). The peak is then bounded by the smaller of
+ramps the same way. Each neighbour i injects C\ :sub:`c,i` dV/dt over its
+ramp t\ :sub:`i`, the fastest slew that timing reads on it at that corner,
+turned into a whole ramp from the Liberty thresholds (a 10 to 90% slew over
+0.8). The check runs in two steps.
 
-* the charge-sharing bound, the switching coupling over the net's whole
-  capacitance (wire, coupling and load pins), which the net reaches only
-  with its driver open, and
-* Devgan's bound R sum C\ :sub:`c,i` / t\ :sub:`i`, the level that the
-  injected current settles to for an unending ramp, which the response of
-  an RC tree never passes. R is the driver's holding resistance plus the
-  wire resistance to the farthest load, which bounds the transfer
-  resistance from any node of the net to any load.
+#. A screen by Devgan's bound R sum C\ :sub:`c,i` / t\ :sub:`i`, the level
+   that the injected current settles to for an unending ramp, which the
+   response of an RC net never passes. R is the driver's holding resistance
+   plus the wire resistance to the farthest load. A net under 0.24 of the
+   supply here passes.
+#. Every other net is simulated on its own extraction: all its resistors,
+   its grounded capacitors, the load pins' capacitance, and each coupling
+   capacitor driven by its neighbour's ramp, with the driver as its holding
+   resistance to ground. The linear network is solved exactly by its modes
+   in Python with NumPy, one neighbour at a time, and the peaks of all
+   neighbours are added at each load pin. The largest sum is the net's
+   glitch. Each run first checks a single pole against (R C\ :sub:`c` /
+   t)(1 - exp(-t / R C)).
 
-For one pole the peak is (R C\ :sub:`c` / t)(1 - exp(-t / R C)), which lies
-under both. The holding resistance is the slope of the driver's delay table
-over its two largest loads, times 1.2. The kit's transistor models in
-ngspice read the chord resistance at 0.24 of the supply up to 15% above the
-bare slope on the largest buffers (BUFx24 at SS: 290 against 253 ohm) and
-under it from BUFx2 to BUFx12f (BUFx2: 2.31 against 2.54 kohm). A chord
-resistance only grows until the device saturates, so the linear result is
-a bound as long as it stays under the limit. Tie cells have no
-table and take their chord resistance directly (TIEHIx1 6.83 kohm at SS and
-3.08 kohm at FF, TIELOx1 4.66 and 2.50 kohm). A net without a driver model,
-a coupled node outside every net, a neighbour without a slew or a line of
-the extraction that does not parse fails the check. The bound still leaves
-out the timing windows of the neighbours, so two branches of one clock tree
-count as switching against each other.
+The simulated peak bounds the real one for three reasons. The network is
+linear, so the response to all neighbours is the sum of the responses to
+each, and the sum of each one's own peak bounds every alignment of them in
+the same direction, simultaneous switching included. Every neighbour swings
+the whole supply at its fastest slew at that corner. The holding resistance
+is the driver's chord resistance at 0.24 of the supply, where its
+transistor conducts least for its voltage, since the current of a device
+in its linear region grows less than in proportion to the voltage across
+it. Up to the limit the real driver therefore pulls back at least as hard
+as the resistor. The charge-sharing ratio (switching coupling over the
+net's whole capacitance) is reported but not used, because it holds for
+the net's average and not at a load beside a strongly coupled stretch of
+wire (``clk_south_west_out`` at FF, 0.557 simulated against 0.530).
+
+The holding resistances come from ngspice with the kit's transistor
+netlists and models (``make holding-table`` writes
+``scripts/holding_resistance.tsv``). For each cell, every state of its
+inputs is set up with the output free, the clock pulsed where there is one,
+and the output is then switched onto a source at 0.24 or 0.76 of the
+supply. The table keeps the weakest state that holds each rail, and the
+check takes the weaker rail (a tie cell its own). At SS the table reads
+BUFx24 at 290 ohm, BUFx12f at 442 ohm, ICGx8DC at 501 ohm and TIEHIx1 at
+6.75 kohm. The currents are read 3 ns after the switch, within 0.1% of the
+operating point on the buffers and 1.1% on TIEHIx1 (6.75 against 6.83
+kohm). The transient of DFFASRHQNx1 at SS does not converge, so the cell
+has no value at SS and the net that it drives fails.
+
+A net fails if it has no section in the extraction, a driver missing from
+the table, a load without a resistive path to the driver, a coupled node
+outside every net, a neighbour without a slew, or a simulated peak over
+Devgan's bound, which would show a fault in the solver. A line of the
+extraction that does not parse fails the check. Note that the neighbours'
+timing windows are still left out, so two branches of one clock tree count
+as switching against each other.
 
 In the whole run top_signoff_4 (sign-off's extraction of the tile and of the
 top) the check reads:
 
-=========  ======  ==========  ==========  =============  =============
-level      corner  reset nets  clock nets  over 0.24      worst
-=========  ======  ==========  ==========  =============  =============
-mma_tile   SS      0           339         0              0.186
-mma_tile   FF      0           339         0              0.223
-khaki_mma  SS      98          880         44             0.554
-khaki_mma  FF      98          880         53             0.533
-=========  ======  ==========  ==========  =============  =============
+=========  ======  ==========  ==========  ========  ==========  =============
+level      corner  reset nets  clock nets  screened  over 0.24   worst
+=========  ======  ==========  ==========  ========  ==========  =============
+mma_tile   SS      0           339         0         0           0.166
+mma_tile   FF      0           339         0         0           0.208
+khaki_mma  SS      98          880         53        15          0.439
+khaki_mma  FF      98          880         79        28          0.557
+=========  ======  ==========  ==========  ========  ==========  =============
 
-The tile has no asynchronous pins. At the top 55 nets are over at one
-corner or both, 45 of them in the clock tree and 10 in the reset tree. The
-clock nets couple mostly to other branches of the same tree, routed side
-by side on M6 and M7 (``clk_south_west_out``, a BUFx16f, couples 22.3 fF
-of its 40.2 fF, 8.3 fF of it to ``clk_south_west_ports_stage_0_out``).
-The reset nets are buffer and tie nets of the tile and unit reset
-synchronizers, for example ``net11513`` (BUFx4f, 4.8 fF of 11.3 fF coupled,
-0.38 at SS and 0.42 at FF).
+At the top 29 nets fail at one corner or both, 27 in the clock tree and
+two in the reset tree. The reset net ``net11513`` (BUFx4f) reads 0.253 at
+FF and 0.212 at SS, and the synchronizer output ``_00237_`` has no holding
+resistance at SS. The
+clock nets couple mostly to other branches of the same tree, routed side by
+side on M6 and M7. The worst, ``clk_south_west_out`` (BUFx16f), reads 0.557
+at FF, 0.285 of it from ``clk_tile_3_0_out`` and 0.127 from
+``clk_south_west_ports_stage_0_out``. The tie nets into the synchronizers'
+SETN pins read 0.217 (``net8895``) and 0.209 (``net8893``) at SS and pass.
 
 The command, load, unload and interrupt pins are on the south edge, with load
 at the west end, unload at the east end and command in the middle, together

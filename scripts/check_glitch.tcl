@@ -79,7 +79,7 @@ if {![info exists ::env(GLITCH_PART)]} {
     puts "== $level at $corner ([file tail $log])"
     set summary ""
     foreach line [split $text \n] {
-      if {[regexp {^(FAIL|FAULT|VICTIMS|WORST|  )} $line]} {
+      if {[regexp {^(FAIL|FAULT|VICTIMS|WORST|CHECKED|  )} $line]} {
         puts $line
       }
       if {[regexp {^FAIL +\S+ +\S+ +(\S+)} $line -> net]} {
@@ -231,69 +231,40 @@ proc async_pins {cell} {
   return [dict get $async_pins $cell]
 }
 
-# Holding resistance in ohm of a driving cell's output: the slope of its
-# delay table over the two largest loads at the smallest input slew, the
-# larger of rise and fall over every arc into the pin, times 1.2. The chord
-# resistance at 0.24 of the supply that ngspice reads with the kit's models
-# (scripts/holding_resistance) exceeds the bare slope by up to 15% on the
-# largest buffers (BUFx24 at SS: 290 against 253 ohm), while it stays under
-# it on BUFx2 to BUFx12f. Tie cells have no table, so their chord resistance
-# is taken from ngspice directly.
-set slope_factor 1.2
-set tie_holding {
-  SS {TIEHIx1_ASAP7_75t_L 6830 TIELOx1_ASAP7_75t_L 4660 TIEHIx1_ASAP7_75t_SL 6830 TIELOx1_ASAP7_75t_SL 4660}
-  FF {TIEHIx1_ASAP7_75t_L 3080 TIELOx1_ASAP7_75t_L 2510 TIEHIx1_ASAP7_75t_SL 3080 TIELOx1_ASAP7_75t_SL 2510}
-}
+# Holding resistance in ohm of a driving cell's output: the chord
+# resistance at 0.24 of the supply that ngspice reads with the kit's models,
+# the weaker of the two rails over every state of the cell's inputs
+# (scripts/holding_resistance writes the table). A tie cell holds its own
+# rail only. A cell missing from the table has no model and fails its net.
 set holding {}
-proc holding_resistance {cell pin} {
-  global holding tie_holding corner liberty_text
-  if {[dict exists $tie_holding $corner $cell]} {
-    return [dict get $tie_holding $corner $cell]
+set table_file [file join $root scripts holding_resistance.tsv]
+if {[catch {open $table_file r} channel]} {
+  fault "$table_file cannot be read"
+  finish
+}
+while {[gets $channel line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
   }
-  if {[dict exists $holding $cell/$pin]} {
-    return [dict get $holding $cell/$pin]
+  lassign [split $line \t] table_corner cell low high
+  if {$table_corner ne $corner} {
+    continue
   }
-  set worst ""
-  set found [liberty_cell $cell]
-  if {[llength $found]} {
-    lassign $found file text
-    set marks [regexp -all -inline -indices {\n\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $text]
-    set pin_text ""
-    for {set i 0} {$i < [llength $marks]} {incr i 2} {
-      lassign [lindex $marks [expr {$i + 1}]] first last
-      if {[string range $text $first $last] eq $pin} {
-        set from [lindex $marks $i 0]
-        set to [expr {$i + 2 < [llength $marks] ? [lindex $marks [expr {$i + 2}] 0] : [string length $text]}]
-        set pin_text [string range $text $from $to]
-      }
-    }
-    set pattern {(cell_rise|cell_fall)\s*\((\w+)\)\s*\{\s*index_1\s*\("([^"]*)"\);\s*index_2\s*\("([^"]*)"\);\s*values\s*\(([^)]*)\)}
-    foreach {-> kind template index_1 index_2 values} [regexp -all -inline $pattern $pin_text] {
-      set variables ""
-      regexp [string map [list NAME $template] {lu_table_template\s*\(\s*NAME\s*\)\s*\{([^\}]*)\}}] [dict get $liberty_text $file] -> variables
-      set rows [regexp -all -inline {"[^"]*"} $values]
-      if {[string match "*variable_2 : total_output_net_capacitance*" $variables]} {
-        set loads [split $index_2 ,]
-        set delays [split [string trim [lindex $rows 0] \"] ,]
-      } else {
-        set loads [split $index_1 ,]
-        set delays [lmap row $rows {lindex [split [string trim $row \"] ,] 0}]
-      }
-      if {[llength $loads] < 2 || [llength $delays] != [llength $loads]} {
-        continue
-      }
-      # ps per fF is kohm
-      set slope [expr {1000.0 * ([lindex $delays end] - [lindex $delays end-1]) / ([lindex $loads end] - [lindex $loads end-1])}]
-      if {$worst eq "" || $slope > $worst} {
-        set worst $slope
-      }
-    }
+  set values [lmap value [list $low $high] {expr {[string is double -strict $value] ? $value : [continue]}}]
+  if {![llength $values]} {
+    fault "$table_file: no value for $cell at $corner"
+    continue
   }
-  if {$worst ne ""} {
-    set worst [expr {$worst * $::slope_factor}]
-  }
-  dict set holding $cell/$pin $worst
-  return $worst
+  dict set holding $cell [tcl::mathfunc::max {*}$values]
+}
+close $channel
+if {![dict size $holding]} {
+  fault "$table_file has no row for $corner"
+  finish
+}
+proc holding_resistance {cell} {
+  global holding
+  expr {[dict exists $holding $cell] ? [dict get $holding $cell] : ""}
 }
 
 # The ports' driver is the SDC's driving cell.
@@ -461,7 +432,7 @@ proc read_extraction {file wanted} {
       set current [expr {[dict exists $wanted $name] ? $name : ""}]
       if {$current ne ""} {
         set ::spef_key_of_current $key
-        set record [dict create ground 0.0 coupled {} resistors {} drivers {} loads {}]
+        set record [dict create ground 0.0 grounded {} coupled {} inner {} resistors {} drivers {} loads {}]
         set section ""
       }
       continue
@@ -493,9 +464,15 @@ proc read_extraction {file wanted} {
           lappend bad "$current: no C_UNIT or R_UNIT before it"
         } else {
           set c [dict get $units C]
+          set r [dict get $units R]
           dict set record ground [expr {[dict get $record ground] * $c}]
-          dict set record coupled [lmap value [dict get $record coupled] {expr {[string is double $value] ? $value * $c : $value}}]
-          dict set record resistors [lmap value [dict get $record resistors] {expr {[string is double $value] ? $value * [dict get $units R] : $value}}]
+          foreach {key scale} [list grounded $c coupled $c inner $c resistors $r] {
+            set scaled {}
+            foreach item [dict get $record $key] {
+              lappend scaled {*}[lrange $item 0 end-1] [expr {[lindex $item end] * $scale}]
+            }
+            dict set record $key $scaled
+          }
           dict set found $current $record
         }
         set current ""
@@ -503,12 +480,18 @@ proc read_extraction {file wanted} {
       default {
         if {$section eq "*CAP" && [llength $fields] == 3 && [string is double -strict [lindex $fields 2]]} {
           dict set record ground [expr {[dict get $record ground] + [lindex $fields 2]}]
+          dict lappend record grounded [lrange $fields 1 2]
         } elseif {$section eq "*CAP" && [llength $fields] == 4 && [string is double -strict [lindex $fields 3]]} {
           lassign $fields -> first second value
-          set own [expr {[own_node $first $record] ? $second : $first}]
-          dict lappend record coupled $own $value
+          if {[own_node $first $record] && [own_node $second $record]} {
+            dict lappend record inner [list $first $second $value]
+          } elseif {[own_node $first $record]} {
+            dict lappend record coupled [list $first $second $value]
+          } else {
+            dict lappend record coupled [list $second $first $value]
+          }
         } elseif {$section eq "*RES" && [llength $fields] == 4 && [string is double -strict [lindex $fields 3]]} {
-          dict lappend record resistors [lindex $fields 1] [lindex $fields 2] [lindex $fields 3]
+          dict lappend record resistors [lrange $fields 1 3]
         } else {
           lappend bad "$current: $line"
         }
@@ -540,11 +523,6 @@ foreach line [lrange $unparsed 0 9] {
 }
 if {[llength $unparsed] > 10} {
   fault "[expr {[llength $unparsed] - 10}] more unparsed lines"
-}
-foreach name [dict keys $victims] {
-  if {![dict exists $extraction $name]} {
-    fault "$name has no section in $spef_file"
-  }
 }
 
 # Net of a coupled node: an inner node of a net, a pin of an instance or a
@@ -670,54 +648,80 @@ proc load_capacitance {name} {
   return $total
 }
 
-# Peak glitch as a share of the supply, on a victim held by its driver while
-# every aggressor ramps the same way at once (the worst alignment). Take the
-# victim's net as an RC tree held through R = driver's holding resistance +
-# wire to the farthest load, and each aggressor i as a current Cc_i dV/dt
-# into it over its ramp tr_i. Two bounds hold for the peak V / Vdd:
+# Input pin capacitance in fF at a load node of the extraction, zero for a
+# port or a pin without a model, which only leaves the bound higher
+proc pin_capacitance {node} {
+  global spef_names instances
+  if {![regexp {^(.*):([^:]*)$} $node -> key pin]} {
+    return 0.0
+  }
+  set name [plain [expr {[dict exists $spef_names $key] ? [dict get $spef_names $key] : $key}]]
+  if {![dict exists $instances $name]} {
+    return 0.0
+  }
+  set master [get_property [dict get $instances $name] ref_name]
+  set lib_pin [get_lib_pins -quiet */$master/$pin]
+  expr {$lib_pin eq "" ? 0.0 : [get_property [lindex $lib_pin 0] capacitance]}
+}
+
+# Screen: the peak glitch as a share of the supply, on a victim held by its
+# driver while every aggressor ramps the same way at once. Take the victim's
+# net as held through R = driver's holding resistance + wire to the farthest
+# load, and each aggressor i as a current Cc_i dV/dt into it over its ramp
+# tr_i. Two bounds hold for the peak V / Vdd:
 #   sharing: sum Cc_i / C_total, the charge divided with the driver open;
 #   Devgan: R sum Cc_i / tr_i, the level that the injected current settles
 #   to for an unending ramp, which the response of an RC tree never passes.
-# For one pole the peak is (R Cc / tr)(1 - exp(-tr / R C_total)), below
-# both. The holding resistance is a chord taken at 0.24 of the supply, and a
-# transistor's chord resistance only grows up to saturation, so the linear
-# result stays a bound as long as it is under the limit. Aggressors held
-# constant add their coupling to C_total only.
+# Only Devgan's bound screens. Sharing holds for the net's average but not
+# at a load beside a strongly coupled stretch of wire, where the simulation
+# reads up to 10% more, so it is reported only. Aggressors held constant
+# add their coupling to C_total only. A net over the limit here goes on to
+# the simulation below.
 set rows {}
+set simulated {}
 foreach name [lsort -dictionary [dict keys $victims]] {
+  set kind [dict get $victims $name]
   if {![dict exists $extraction $name]} {
+    lappend rows [list 1e9 $name $kind - 0 0 0 0 0 0 "" "no section in the extraction"]
     continue
   }
   set record [dict get $extraction $name]
-  set kind [dict get $victims $name]
   set drivers [net_driver $name]
   if {[llength $drivers] != 1 || [llength [dict get $record drivers]] != 1} {
-    fault "$name has [llength $drivers] drivers in the netlist and [llength [dict get $record drivers]] in the extraction"
+    lappend rows [list 1e9 $name $kind - 0 0 0 0 0 0 "" \
+      "[llength $drivers] drivers in the netlist and [llength [dict get $record drivers]] in the extraction"]
     continue
   }
   lassign [lindex $drivers 0] cell pin
-  set hold [holding_resistance $cell $pin]
+  set hold [holding_resistance $cell]
   if {$hold eq ""} {
-    fault "$name: no holding resistance for $cell/$pin"
+    lappend rows [list 1e9 $name $kind $cell 0 0 0 0 0 0 "" "no holding resistance for $cell"]
     continue
   }
   lassign [path_resistance $record] wire missing
   if {$wire eq ""} {
-    fault "$name: load $missing has no resistive path from the driver in the extraction"
+    lappend rows [list 1e9 $name $kind $cell $hold 0 0 0 0 0 "" "load $missing has no resistive path from the driver"]
     continue
   }
 
   # coupling by aggressor
   set by_aggressor {}
   set coupling 0.0
-  foreach {node value} [dict get $record coupled] {
+  set problem ""
+  set couplings {}
+  foreach {own node value} [dict get $record coupled] {
     set aggressor [coupled_net $node]
     if {$aggressor eq ""} {
-      fault "$name: coupled node $node belongs to no net"
+      set problem "coupled node $node belongs to no net"
+      continue
+    }
+    if {$aggressor eq $name} {
+      dict lappend record inner $own $node $value
       continue
     }
     dict set by_aggressor $aggressor [expr {([dict exists $by_aggressor $aggressor] ? [dict get $by_aggressor $aggressor] : 0.0) + $value}]
     set coupling [expr {$coupling + $value}]
+    lappend couplings $own $value $aggressor
   }
   set switching 0.0
   set rate 0.0
@@ -729,7 +733,7 @@ foreach name [lsort -dictionary [dict keys $victims]] {
       continue
     }
     if {$ramp eq ""} {
-      fault "$name: aggressor $aggressor has no slew at $corner"
+      set problem "aggressor $aggressor has no slew at $corner"
       continue
     }
     set switching [expr {$switching + $value}]
@@ -744,34 +748,125 @@ foreach name [lsort -dictionary [dict keys $victims]] {
   set resistance [expr {$hold + $wire}]
   # ohm fF / ps
   set devgan [expr {$resistance * $rate * 1e-3}]
-  set peak [expr {min($sharing, $devgan)}]
-  lappend rows [list $peak $name $kind $cell $hold $wire $switching $total $sharing $devgan $main]
+  set screen [expr {$problem ne "" ? 1e9 : $devgan}]
+  lappend rows [list $screen $name $kind $cell $hold $wire $switching $total $sharing $devgan $main $problem]
+  if {$problem eq "" && $screen > $glitch_limit} {
+    dict set simulated $name [list $record $hold $couplings]
+  }
 }
 
-# Verdict and the worst nets
-set format "%-34s %-5s %-22s %6s %6s %7s %7s %7s %7s %6s  %s"
+# Simulation of every net over the screen: its own resistors and grounded
+# capacitors, the load pins, each coupling capacitor driven by its
+# aggressor's fastest whole ramp, and the driver as its holding resistance
+# to ground. scripts/glitch_transient.py sums, at each load pin, the peak
+# of every aggressor's own response, which bounds the peak for any
+# alignment of the aggressors in the same direction.
+set results {}
+if {[dict size $simulated]} {
+  set net_file $work/${level}_$corner.nets
+  set channel [open $net_file w]
+  dict for {name item} $simulated {
+    lassign $item record hold couplings
+    puts $channel "net $name"
+    puts $channel "hold $hold"
+    puts $channel "driver [lindex [dict get $record drivers] 0]"
+    foreach load [dict get $record loads] {
+      puts $channel "load $load [pin_capacitance $load]"
+    }
+    foreach {a b value} [dict get $record resistors] {
+      puts $channel "res $a $b $value"
+    }
+    foreach {node value} [dict get $record grounded] {
+      puts $channel "cap $node $value"
+    }
+    foreach {node value aggressor} $couplings {
+      puts $channel "couple $node $value [fastest_ramp $aggressor] $aggressor"
+    }
+    foreach {a b value} [dict get $record inner] {
+      puts $channel "inner $a $b $value"
+    }
+    puts $channel "end"
+  }
+  close $channel
+  set python [env_or GLITCH_PYTHON python3]
+  if {[catch {exec env OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 MKL_NUM_THREADS=1 \
+                $python [file join $root scripts glitch_transient.py] $net_file 2>@1} output]} {
+    fault "the transient simulation stopped: [lindex [split $output \n] end]"
+  }
+  foreach line [split $output \n] {
+    if {[regexp {^RESULT (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) ?(.*)$} $line -> name peak load switching coupled slowest aggressors]} {
+      dict set results $name [list $peak $load $aggressors]
+    } elseif {[regexp {^FAULT (\S+) (.*)$} $line -> name reason]} {
+      dict set results $name [list "" "" $reason]
+    } elseif {[regexp {^CHECKED } $line]} {
+      puts $line
+    } elseif {[string trim $line] ne ""} {
+      fault "unparsed line of the transient simulation: $line"
+    }
+  }
+}
+
+# Verdict: the screen where it is under the limit, the simulation elsewhere.
+# A net that cannot be judged fails.
+set judged {}
+foreach row $rows {
+  lassign $row screen name kind cell hold wire switching total sharing devgan main problem
+  set peak $screen
+  set where ""
+  if {$problem eq "" && [dict exists $simulated $name]} {
+    if {![dict exists $results $name]} {
+      set problem "no result from the transient simulation"
+    } else {
+      lassign [dict get $results $name] simulated_peak load aggressors
+      if {$simulated_peak eq ""} {
+        set problem "cannot be simulated: $aggressors"
+      } else {
+        set peak $simulated_peak
+        set where "at [plain $load]"
+        set main $aggressors
+        # the simulation can never exceed Devgan's bound
+        if {$peak > $devgan * 1.001 + 1e-4} {
+          set problem [format "simulated %.3f over Devgan's bound %.3f" $peak $devgan]
+        }
+      }
+    }
+  }
+  lappend judged [list $peak $name $kind $cell $hold $wire $switching $total $sharing $devgan $main $problem $screen $where]
+}
+
+set format "%-34s %-5s %-16s %6s %6s %7s %7s %7s %7s %7s %7s  %s"
 set failing 0
-foreach row [lsort -real -decreasing -index 0 $rows] {
-  lassign $row peak name kind cell hold wire switching total sharing devgan main
-  if {$peak > $glitch_limit} {
-    puts [format "FAIL %s %s %s %s %.3f of the supply (limit %.2f), driver %s, %.3f of %.3f fF coupled, main aggressor %s" \
-      $level $corner $name $kind $peak $glitch_limit $cell $switching $total $main]
+foreach row [lsort -real -decreasing -index 0 $judged] {
+  lassign $row peak name kind cell hold wire switching total sharing devgan main problem screen where
+  if {$problem ne ""} {
+    puts "FAIL $level $corner $name $kind cannot be judged: $problem"
+    incr failing
+  } elseif {$peak > $glitch_limit} {
+    puts [format "FAIL %s %s %s %s %.3f of the supply %s (limit %.2f, screen %.3f), driver %s, %.3f of %.3f fF coupled, main aggressors %s" \
+      $level $corner $name $kind $peak $where $glitch_limit $screen $cell $switching $total $main]
     incr failing
   }
 }
-foreach row [lsort -dictionary -index 1 $rows] {
-  lassign $row peak name kind cell hold wire switching
-  puts [format "NET %s %s %.3f %.3f %s %.0f" $name $kind $peak $switching $cell $hold]
+foreach row [lsort -dictionary -index 1 $judged] {
+  lassign $row peak name kind cell hold wire switching total sharing devgan main problem screen
+  if {$problem eq ""} {
+    puts [format "NET %s %s %.3f %.3f %s %.0f %.3f" $name $kind $peak $switching $cell $hold $screen]
+  }
 }
-puts [format "VICTIMS %s %s: %d nets judged, %d over %.2f" $level $corner [llength $rows] $failing $glitch_limit]
+puts [format "VICTIMS %s %s: %d nets judged, %d over %.2f by the screen and simulated, %d failing" \
+  $level $corner [llength $judged] [dict size $simulated] $glitch_limit $failing]
 puts "WORST $level $corner"
-puts "  [format $format net kind driver Rhold Rwire Cc Ctotal sharing Devgan peak {main aggressor}]"
-puts "  [format $format {} {} {} ohm ohm fF fF Vdd Vdd Vdd {}]"
-foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 9] {
-  lassign $row peak name kind cell hold wire switching total sharing devgan main
+puts "  [format $format net kind driver Rhold Rwire Cc Ctotal sharing Devgan screen peak {main aggressors}]"
+puts "  [format $format {} {} {} ohm ohm fF fF Vdd Vdd Vdd Vdd {}]"
+foreach row [lrange [lsort -real -decreasing -index 0 $judged] 0 14] {
+  lassign $row peak name kind cell hold wire switching total sharing devgan main problem screen
+  if {$problem ne ""} {
+    continue
+  }
   puts "  [format $format $name $kind [string map {_ASAP7_75t {}} $cell] [format %.0f $hold] [format %.0f $wire] \
-    [format %.3f $switching] [format %.3f $total] [format %.3f $sharing] [format %.3f $devgan] [format %.3f $peak] $main]"
+    [format %.3f $switching] [format %.3f $total] [format %.3f $sharing] [format %.3f $devgan] [format %.3f $screen] \
+    [format %.3f $peak] $main]"
 }
-if {![llength $rows]} {
+if {![llength $judged]} {
   fault "no net judged"
 }
