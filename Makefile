@@ -232,7 +232,7 @@ CHECKS_SDC_RUN = HANDOFF_DIR=$(CHECKS_SDC) HANDOFF_WORK=$(CHECKS_SDC)/work CHECK
 # Each check is a target of its own, so that make -k runs every one of them
 # after a failure and still ends with an error.
 CHECK_TARGETS := check-expected check-resets check-scan check-vt check-flat check-insertion \
-	check-liberty check-abstract check-handoff-sdc check-crossings check-floorplan-final
+	check-liberty check-abstract check-handoff-sdc check-crossings check-floorplan-final check-glitch
 .PHONY: $(CHECK_TARGETS)
 
 checks: $(CHECK_TARGETS)
@@ -299,6 +299,32 @@ check-crossings: tile top-final
 	$(CROSSINGS_RUN) CROSSINGS_LOG=$(CHECKS)/crossings.log CROSSINGS_WORK=$(CHECKS)/crossings_bad \
 		scripts/crossings_bad_input || status=1; \
 	exit $$status
+
+# Coupled glitch on every net into a clock or an asynchronous set or reset
+# pin, at both levels and at SS and FF, on sign-off's netlists and
+# extraction, then the same check with one reset net coupled 50 times as
+# strongly, which must fail
+check-glitch: tile top-final
+	mkdir -p $(CHECKS)
+	GLITCH_WORK=$(CHECKS)/glitch sta -no_init -exit scripts/check_glitch.tcl > $(CHECKS)/glitch.log 2>&1; \
+		status=$$?; grep -E '^(FAIL|FAULT|VICTIMS|GLITCH)' $(CHECKS)/glitch.log; \
+	GLITCH_GOOD_LOG=$(CHECKS)/glitch/khaki_mma_SS.log GLITCH_BAD_WORK=$(CHECKS)/glitch_bad \
+		scripts/glitch_bad_input || status=1; \
+	exit $$status
+
+# Holding resistance of every cell that drives a net of the glitch check,
+# from the kit's transistor models (outside the checks, since it takes a
+# few minutes and its table is kept in scripts/)
+GLITCH_DRIVERS := $(foreach cell,BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24 \
+	ICGx4 ICGx8DC TIEHIx1 TIELOx1,$(cell)_ASAP7_75t_L) \
+	$(foreach cell,BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx16f ICGx6p67DC ICGx8DC INVx1 DFFASRHQNx1,$(cell)_ASAP7_75t_SL) \
+	BUFx4_ASAP7_75t_R
+
+.PHONY: holding-table
+holding-table:
+	mkdir -p $(CHECKS)
+	HOLDING_JOBS=4 scripts/holding_resistance $(CHECKS)/holding $(GLITCH_DRIVERS) > $(CHECKS)/holding_resistance.tsv
+	mv $(CHECKS)/holding_resistance.tsv scripts/holding_resistance.tsv
 
 check-abstract: tile top-final
 	tclsh scripts/check_abstract.tcl mma_tile $(TILE_VIEWS)/mma_tile.lef $(TILE_FINAL).def $(TILE_FINAL).v \
