@@ -36,3 +36,8 @@ top_r14,2026-12-24,top,sign-off subset (slack electrical rebuilt),46.7,0,3.4,0,0
 top_signoff_4,2026-12-24,both,sign-off (clean make signoff),46.7,0,3.4,0,0,7505.7,"commit 09ddde1 (layout of f8d0dbb): SIGNOFF PASS mma_tile (28) and khaki_mma (30); own checks pass but flat timing at SS: adjacent tiles 21.8 ps apart (limit 20), 9.2 ps on the layout tool's extraction; 2 h 46 min, 26.7 GB"
 top_r15,2026-12-24,top,final (own flat check),61.2,0,3.2,0,0,,"clock offsets on OpenROAD's extraction and crossings re-planned after the clock stage's repair (one new span): south half corrected, but u_tile_0_1's leaf buffer 32 um further out, adjacent tiles 25.1 ps SS, 21.7 ps FF; not kept"
 top_r16,2026-12-24,top,final (own flat check),37.5,0,3.3,0,0,,"second routed clock trial on OpenROAD's extraction for the offsets: tile pins within 1.5 ps at SS by estimate; adjacent tiles 19.7 ps SS, 23.2 ps FF (u_tile_1_1 to u_tile_2_1); not kept"
+top_r17,2026-12-25,top,trial route (clock trunk),,,,,,,"south trunk as a loop over the grid on M7 by route guides: routed 9.1 um against 321.9 um planned, the router joined the south root to its half buffer directly; not kept"
+top_r18,2026-12-25,top,trial route (clock trunk),,,,,,,"non-default rule of double width and four spacings on the trunk: drawn at the default width (TAPER), estimate priced it wide, halves 19.5 ps apart at SS on sign-off's extraction; not kept"
+top_r19,2026-12-25,top,route (own flat check),,,,0,0,,"north lift buffer to match the south turn; trial offsets from OpenROAD extraction and OpenSTA at SS and FF with FF shares; before the ECO: spread 13.4 ps SS, 11.8 ps FF; insertion 562.6 ps"
+top_r20,2026-12-25,top,sign-off subset (slack electrical),52.5,0,3.6,0,0,,"clean build of b324702: flat spread 13.4 ps SS, 11.8 ps FF, every flat item passes; electrical fails on 2 pins of the net from u_tile_2_1/scan_out[0] (325.8 and 323.8 ps against 320)"
+top_r21,2026-12-25,both,sign-off subset (slack electrical),36.7,0,3.5,0,0,,"clean build of 6e152f2 (tile scan outputs behind BUFx6f): tile slack and electrical pass; top slack and electrical pass; flat spread 13.1 ps SS, 10.4 ps FF; insertion 559.5 / 385.4 ps, skew 69.7 / 66.1 ps"

@@ -73,21 +73,29 @@ the turn in from 197.1 to 181.5 um from the middle::
    clock: half,north  estimate 273.6 ps, routed SS 256.5 ps, FF 187.2 ps, offset -17.1 ps
    clock: half,south  estimate 273.4 ps, routed SS 271.1 ps, FF 197.3 ps, offset  -2.3 ps
 
-top_r19 was judged on the routed layout before the ECO, top_r20 is the clean
-build of commit b324702 to the final layout, with the make's own checks:
+top_r19 was judged on the routed layout before the ECO. top_r20 is the clean
+build of commit b324702 to the final layout, with the make's own checks and a
+sign-off subset run (slack and electrical). Its electrical check failed on two
+pins 4 and 6 ps over the 320 ps slew limit at SS, both on the net from
+``u_tile_2_1/scan_out[0]``, whose wire runs 82 um over tile row 3 to the
+first place where the top can put a buffer. The tile's scan outputs now leave
+through BUFx6f port buffers, kept from the repairs, and top_r21 is the clean
+build of that change (commit 6e152f2).
 
-==========================  ============  ============  ============
-figure                      top_signoff_4 top_r19       top_r20
-==========================  ============  ============  ============
-spread, SS (limit 20 ps)    21.8          13.4          13.4
-spread, FF (limit 20 ps)    15.3          11.8          11.8
-widest pair                 u_tile_1_0,   u_tile_2_0,   u_tile_2_0,
-                            u_tile_2_0    u_tile_3_0    u_tile_3_0
-insertion, SS (limit 595)   565.8         562.6         INSERTION_SS
-skew, SS (limit 100)        76.6          64.7          SKEW_SS
-insertion / skew, FF        387.2 / 60.1  384.6 / 56.1  INSERTION_FF
-==========================  ============  ============  ============
+==========================  ============  ============  ============  ============
+figure                      top_signoff_4 top_r19       top_r20       top_r21
+==========================  ============  ============  ============  ============
+spread, SS (limit 20 ps)    21.8          13.4          13.4          13.1
+spread, FF (limit 20 ps)    15.3          11.8          11.8          10.4
+widest pair, SS             u_tile_1_0,   u_tile_2_0,   u_tile_2_0,   u_tile_2_1,
+                            u_tile_2_0    u_tile_3_0    u_tile_3_0    u_tile_2_2
+insertion, SS (limit 595)   565.8         562.6         562.6         559.5
+skew, SS (limit 100)        76.6          64.7          64.7          69.7
+insertion / skew, FF        387.2 / 60.1  384.6 / 56.1  384.6 / 56.1  385.4 / 66.1
+setup / hold at sign-off    +46.7 / +3.4                +52.5 / +3.6  +36.7 / +3.5
+electrical at sign-off      pass                        2 slew pins   pass
+==========================  ============  ============  ============  ============
 
-The widest pair is now within the south half, between tile rows 2 and 3,
-whose leaves differ most in the length they run along the south strip (about
-88 and 146 um).
+Every flat check passed in top_r20 and top_r21 at both corners, tile edges
+and inside hold at FF included. The tree that stays is that of top_r21, and
+the whole run's record gives its final figures.
