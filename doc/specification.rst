@@ -681,9 +681,23 @@ A net fails if it has no section in the extraction, a driver missing from
 the table, a load without a resistive path to the driver, a coupled node
 outside every net, a neighbour without a slew, or a simulated peak over
 Devgan's bound, which would show a fault in the solver. A line of the
-extraction that does not parse fails the check. Note that the neighbours'
-timing windows are still left out, so two branches of one clock tree count
-as switching against each other.
+extraction that does not parse fails the check.
+
+A clock net can only take a false edge from a neighbour that switches while
+the net is still quiet ahead of its own edge. A neighbour on the same clock
+tree with the same polarity (traced back through buffers, inverters and the
+clock input of the clock gates to one root) rises and falls with the victim
+at every cycle. Where each of its edges starts no earlier than the victim's
+own, its push either adds to an edge that is already under way or presses a
+settled net further into its rail, so it is left out of that victim's sum
+and kept as a grounded capacitance. The start of an edge is the earliest
+arrival that timing reads at the driver's output at that corner, less half
+a whole ramp, taken with the slowest slew for the neighbour and the fastest
+for the victim, rise and fall each on their own. A neighbour of the same
+tree that can start earlier still counts, as do other clocks, data nets and
+every neighbour of a reset net. A neighbour whose arrival or slew cannot be
+read counts in full. The check lists the neighbours that it leaves out for
+each victim (``WINDOW`` lines).
 
 In the whole run top_signoff_4 (sign-off's extraction of the tile and of the
 top) the check reads:

@@ -79,7 +79,7 @@ if {![info exists ::env(GLITCH_PART)]} {
     puts "== $level at $corner ([file tail $log])"
     set summary ""
     foreach line [split $text \n] {
-      if {[regexp {^(FAIL|FAULT|VICTIMS|WORST|CHECKED|  )} $line]} {
+      if {[regexp {^(FAIL|FAULT|VICTIMS|WINDOWS|WORST|CHECKED|  )} $line]} {
         puts $line
       }
       if {[regexp {^FAIL +\S+ +\S+ +(\S+)} $line -> net]} {
@@ -587,6 +587,86 @@ proc fastest_ramp {name} {
   return $ramp
 }
 
+# Root of a clock net and its polarity there: the walk goes back through
+# buffers, inverters and the clock pin of clock gates, and stops at a port
+# or any other driver.
+set roots {}
+proc tree_root {name} {
+  global roots nets ports
+  if {[dict exists $roots $name]} {
+    return [dict get $roots $name]
+  }
+  set root [list $name 0]
+  set drivers [net_driver $name]
+  if {[llength $drivers] == 1 && ![dict exists $ports [lindex $drivers 0 2]]} {
+    lassign [lindex $drivers 0] cell pin full object
+    set through ""
+    if {[regexp {^(BUF|HB|INV)} $cell] || [string match ICG* $cell]} {
+      foreach candidate [get_pins -of_objects [get_cells -of_objects $object]] {
+        if {[get_property $candidate direction] eq "input" &&
+            (![string match ICG* $cell] || [get_property $candidate lib_pin_name] eq "CLK")} {
+          lappend through $candidate
+        }
+      }
+    }
+    if {[llength $through] == 1} {
+      set net [get_nets -quiet -of_objects [lindex $through 0]]
+      if {$net ne ""} {
+        dict set roots $name $root
+        lassign [tree_root [plain [get_full_name $net]]] root_name parity
+        set root [list $root_name [expr {$parity ^ [string match INV* $cell]}]]
+      }
+    }
+  }
+  dict set roots $name $root
+  return $root
+}
+
+# Earliest start of a net's edge in ps: the earliest arrival at its driver's
+# output less half a whole ramp, the slowest for an aggressor and the
+# fastest for a victim, so that either error keeps the aggressor. Empty
+# where timing gives no arrival or slew.
+proc edge_start {name edge ramp} {
+  global slew_scale
+  set drivers [net_driver $name]
+  if {[llength $drivers] != 1 || [dict exists $::ports [lindex $drivers 0 2]]} {
+    return ""
+  }
+  lassign [lindex $drivers 0] cell pin full object
+  set arrival [get_property $object arrival_min_$edge]
+  set slew [get_property $object slew_${ramp}_$edge]
+  set lib_cell [lindex [get_lib_cells -quiet */$cell] 0]
+  if {$lib_cell eq "" || ![string is double -strict $arrival] || ![string is double -strict $slew] ||
+      abs($arrival) > 1e6} {
+    return ""
+  }
+  set library [get_name [get_property $lib_cell library]]
+  if {![dict exists $slew_scale $library]} {
+    return ""
+  }
+  expr {$arrival - 0.5 * $slew * [dict get $slew_scale $library]}
+}
+
+# Lead in ps of a same-tree aggressor over a clock victim: how much earlier
+# than the victim it can start either edge. Empty where the aggressor is not
+# on the same tree with the same polarity or a time is missing, so that it
+# counts fully.
+proc window_lead {victim aggressor} {
+  if {[tree_root $victim] ne [tree_root $aggressor]} {
+    return ""
+  }
+  set lead ""
+  foreach edge {rise fall} {
+    set own [edge_start $victim $edge min]
+    set other [edge_start $aggressor $edge max]
+    if {$own eq "" || $other eq ""} {
+      return ""
+    }
+    set lead [expr {$lead eq "" ? $own - $other : max($lead, $own - $other)}]
+  }
+  return $lead
+}
+
 # Resistance in ohm from the driver's node to the farthest load node, along
 # the least resistive path. The transfer resistance from any node of an RC
 # network to a load is at most the load's own resistance from the driver,
@@ -679,6 +759,8 @@ proc pin_capacitance {node} {
 # the simulation below.
 set rows {}
 set simulated {}
+set window_victims 0
+set window_aggressors 0
 foreach name [lsort -dictionary [dict keys $victims]] {
   set kind [dict get $victims $name]
   if {![dict exists $extraction $name]} {
@@ -723,13 +805,31 @@ foreach name [lsort -dictionary [dict keys $victims]] {
     set coupling [expr {$coupling + $value}]
     lappend couplings $own $value $aggressor
   }
+
+  # A same-tree aggressor of a clock net that starts each edge no earlier
+  # than the victim only adds to the victim's own edge.
+  set dropped {}
+  if {$kind eq "clock"} {
+    dict for {aggressor value} $by_aggressor {
+      set lead [window_lead $name $aggressor]
+      if {$lead ne "" && $lead <= 0} {
+        dict set dropped $aggressor [format "%s %.3f fF %.1f ps after" $aggressor $value [expr {-$lead}]]
+      }
+    }
+  }
+  if {[dict size $dropped]} {
+    puts "WINDOW $name: [join [dict values $dropped] {, }]"
+    incr window_victims
+    incr window_aggressors [dict size $dropped]
+  }
+
   set switching 0.0
   set rate 0.0
   set main ""
   set main_rate 0.0
   dict for {aggressor value} $by_aggressor {
     set ramp [fastest_ramp $aggressor]
-    if {$ramp eq "quiet" || $value == 0} {
+    if {$ramp eq "quiet" || $value == 0 || [dict exists $dropped $aggressor]} {
       continue
     }
     if {$ramp eq ""} {
@@ -751,7 +851,7 @@ foreach name [lsort -dictionary [dict keys $victims]] {
   set screen [expr {$problem ne "" ? 1e9 : $devgan}]
   lappend rows [list $screen $name $kind $cell $hold $wire $switching $total $sharing $devgan $main $problem]
   if {$problem eq "" && $screen > $glitch_limit} {
-    dict set simulated $name [list $record $hold $couplings]
+    dict set simulated $name [list $record $hold $couplings $dropped]
   }
 }
 
@@ -766,7 +866,7 @@ if {[dict size $simulated]} {
   set net_file $work/${level}_$corner.nets
   set channel [open $net_file w]
   dict for {name item} $simulated {
-    lassign $item record hold couplings
+    lassign $item record hold couplings dropped
     puts $channel "net $name"
     puts $channel "hold $hold"
     puts $channel "driver [lindex [dict get $record drivers] 0]"
@@ -780,7 +880,8 @@ if {[dict size $simulated]} {
       puts $channel "cap $node $value"
     }
     foreach {node value aggressor} $couplings {
-      puts $channel "couple $node $value [fastest_ramp $aggressor] $aggressor"
+      set ramp [expr {[dict exists $dropped $aggressor] ? "quiet" : [fastest_ramp $aggressor]}]
+      puts $channel "couple $node $value $ramp $aggressor"
     }
     foreach {a b value} [dict get $record inner] {
       puts $channel "inner $a $b $value"
@@ -855,6 +956,7 @@ foreach row [lsort -dictionary -index 1 $judged] {
 }
 puts [format "VICTIMS %s %s: %d nets judged, %d over %.2f by the screen and simulated, %d failing" \
   $level $corner [llength $judged] [dict size $simulated] $glitch_limit $failing]
+puts "WINDOWS $level $corner: $window_aggressors same-tree aggressors of $window_victims clock nets left out by timing window"
 puts "WORST $level $corner"
 puts "  [format $format net kind driver Rhold Rwire Cc Ctotal sharing Devgan screen peak {main aggressors}]"
 puts "  [format $format {} {} {} ohm ohm fF fF Vdd Vdd Vdd Vdd {}]"
