@@ -317,8 +317,8 @@ check-glitch: tile top-final
 # few minutes and its table is kept in scripts/)
 GLITCH_DRIVERS := $(foreach cell,BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24 \
 	ICGx4 ICGx8DC TIEHIx1 TIELOx1,$(cell)_ASAP7_75t_L) \
-	$(foreach cell,BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx16f ICGx6p67DC ICGx8DC INVx1 DFFASRHQNx1,$(cell)_ASAP7_75t_SL) \
-	BUFx4_ASAP7_75t_R
+	$(foreach cell,BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx12f BUFx16f ICGx6p67DC ICGx8DC INVx1 DFFASRHQNx1,$(cell)_ASAP7_75t_SL) \
+	$(foreach cell,BUFx4 BUFx8 BUFx12f,$(cell)_ASAP7_75t_R)
 
 .PHONY: holding-table
 holding-table:

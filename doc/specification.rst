@@ -671,11 +671,14 @@ inputs is set up with the output free, the clock pulsed where there is one,
 and the output is then switched onto a source at 0.24 or 0.76 of the
 supply. The table keeps the weakest state that holds each rail, and the
 check takes the weaker rail (a tie cell its own). At SS the table reads
-BUFx24 at 290 ohm, BUFx12f at 442 ohm, ICGx8DC at 501 ohm and TIEHIx1 at
-6.75 kohm. The currents are read 3 ns after the switch, within 0.1% of the
-operating point on the buffers and 1.1% on TIEHIx1 (6.75 against 6.83
-kohm). The transient of DFFASRHQNx1 at SS does not converge, so the cell
-has no value at SS and the net that it drives fails.
+BUFx24 at 290 ohm, BUFx12f at 441 ohm, ICGx8DC at 496 ohm and TIEHIx1 at
+6.63 kohm. The currents are read 3 ns after the switch, within 0.1% of the
+operating point on the buffers. TIEHIx1 settles more slowly and reads 2.7%
+under its value after 25 ns (6.63 against 6.81 kohm), which its nets'
+margin covers. Each state is simulated in a deck of its own, because a deck of all
+the states of DFFASRHQNx1 stalled at SS where a single state's time step
+collapsed. A cell with a state that does not finish within the time limit
+is left out of the table, and the nets that it drives fail.
 
 A net fails if it has no section in the extraction, a driver missing from
 the table, a load without a resistive path to the driver, a coupled node
