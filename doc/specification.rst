@@ -674,8 +674,8 @@ check takes the weaker rail (a tie cell its own). At SS the table reads
 BUFx24 at 290 ohm, BUFx12f at 441 ohm, ICGx8DC at 496 ohm and TIEHIx1 at
 6.63 kohm. The currents are read 3 ns after the switch, within 0.1% of the
 operating point on the buffers. TIEHIx1 settles more slowly and reads 2.7%
-under its value after 25 ns (6.63 against 6.81 kohm), which its nets'
-margin covers. Each state is simulated in a deck of its own, because a deck of all
+under its value after 25 ns (6.63 against 6.81 kohm), so a tie net can read
+up to 2.7% low. Each state is simulated in a deck of its own, because a deck of all
 the states of DFFASRHQNx1 stalled at SS where a single state's time step
 collapsed. A cell with a state that does not finish within the time limit
 is left out of the table, and the nets that it drives fail.
@@ -705,24 +705,26 @@ each victim (``WINDOW`` lines).
 In the whole run top_signoff_4 (sign-off's extraction of the tile and of the
 top) the check reads:
 
-=========  ======  ==========  ==========  ========  ==========  =============
-level      corner  reset nets  clock nets  screened  over 0.24   worst
-=========  ======  ==========  ==========  ========  ==========  =============
-mma_tile   SS      0           339         0         0           0.166
-mma_tile   FF      0           339         0         0           0.208
-khaki_mma  SS      98          880         53        15          0.439
-khaki_mma  FF      98          880         79        28          0.557
-=========  ======  ==========  ==========  ========  ==========  =============
+=========  ======  ==========  ==========  ==========  ========  =======
+level      corner  reset nets  clock nets  simulated   failing   worst
+=========  ======  ==========  ==========  ==========  ========  =======
+mma_tile   SS      0           339         0           0         0.136
+mma_tile   FF      0           339         0           0         0.169
+khaki_mma  SS      98          880         24          7         0.367
+khaki_mma  FF      98          880         43          10        0.400
+=========  ======  ==========  ==========  ==========  ========  =======
 
-At the top 29 nets fail at one corner or both, 27 in the clock tree and
-two in the reset tree. The reset net ``net11513`` (BUFx4f) reads 0.253 at
-FF and 0.212 at SS, and the synchronizer output ``_00237_`` has no holding
-resistance at SS. The
-clock nets couple mostly to other branches of the same tree, routed side by
-side on M6 and M7. The worst, ``clk_south_west_out`` (BUFx16f), reads 0.557
-at FF, 0.285 of it from ``clk_tile_3_0_out`` and 0.127 from
-``clk_south_west_ports_stage_0_out``. The tie nets into the synchronizers'
-SETN pins read 0.217 (``net8895``) and 0.209 (``net8893``) at SS and pass.
+The timing windows leave out about 1,300 same-tree neighbours of some 400
+clock nets at the top at each corner, and 29 failing nets become 10, nine
+in the clock tree and one in the reset tree. The remaining clock nets are
+pushed by neighbours that start earlier, mostly the net ahead of them on
+the trunk. The worst, ``clk_south_west_ports_stage_1_out`` (BUFx12f), reads
+0.400 at FF, and ``clk_south_turn_out`` (BUFx24) reads 0.380 at FF with
+0.314 of it from ``clk_root_south_out``, the net that feeds it. The reset
+net ``net11513`` (BUFx4f) reads 0.252 at FF. The synchronizer output
+``_00237_`` now has a holding resistance and reads 0.002. The tie nets into
+the synchronizers' SETN pins read 0.215 (``net8895``) and 0.206
+(``net8893``) at SS and pass.
 
 The command, load, unload and interrupt pins are on the south edge, with load
 at the west end, unload at the east end and command in the middle, together
