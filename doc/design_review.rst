@@ -363,8 +363,8 @@ top-level testbench chosen with ``+test=NAME``.
        reads apart from SS. A trunk built alike by construction could not be
        made: the router did not follow guides for a loop over the grid
        (top_r17) and drew a non-default rule at the default width (top_r18).
-     - the flat timing check at SS and FF: 13.4 and 11.8 ps in the trial
-       build top_r20, and in the whole run
+     - the flat timing check at SS and FF in the whole run: 13.1 and
+       10.4 ps in top_signoff_5
 
 The first pass also noted that the weight SRAMs have all their pins on the
 macro's west edge, so they can face west or east but not south toward the

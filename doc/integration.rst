@@ -171,7 +171,7 @@ clock. In scan shift both clocks run at 100 MHz, each from its pin.
 
 The figures come from the flat clock check (scripts/insertion_delay.tcl, run
 as the Makefile's ``checks`` target runs it) on the routed netlists and SPEF
-of the whole run top_signoff_4 (commit 09ddde1). They are late arrivals from
+of the whole run top_signoff_5 (commit adcd907). They are late arrivals from
 the ``core_clk`` pin, with the constraints' port driver and 5% derate, over
 97,495 flops (86,640 of them in the tiles) and the 8 SRAM clock pins. Skew is
 taken over the flops alone, because the tree may clock the SRAMs early.
@@ -179,9 +179,9 @@ taken over the flops alone, because the tree may clock the SRAMs early.
 =================  ==========================  =======
 corner             flops, earliest and latest  skew
 =================  ==========================  =======
-SS, 0.63 V, 100 C  489.2 and 565.8 ps          76.6 ps
+SS, 0.63 V, 100 C  489.8 and 559.5 ps          69.7 ps
 TT, 0.70 V, 25 C   not run                     not run
-FF, 0.77 V, 0 C    327.0 and 387.2 ps          60.1 ps
+FF, 0.77 V, 0 C    319.3 and 385.4 ps          66.1 ps
 limit              595 ps                      100 ps
 =================  ==========================  =======
 

@@ -132,10 +132,11 @@ arrival between adjacent tiles, utilization and channels::
 
 The run records each level's figures in ``runs/signoff.csv`` and writes the
 top's feed points into ``signoff/khaki_mma.sources.toml`` from the power grid
-stage. On the last whole run (top_signoff_4) the make took 2 h 46 min: 1.3
-min to build the tile, 11 min for the tile's sign-off beside 11 min of the
-top's layout, 103 min for the top's sign-off and 50 min for the own checks.
-Its largest process held 26.7 GB, in the top's sign-off.
+stage. On the last whole run (top_signoff_5) the make took 2 h 44 min: 1.4
+min to build the tile, 12 min for the tile's sign-off beside 12.5 min of the
+top's layout, 83 min for the top's sign-off and 68 min for the own checks,
+the glitch check included. Its largest process held 26.6 GB, in the top's
+sign-off.
 
 ``make handoff`` then writes the views of both levels. ``TILE_RUN`` and
 ``TOP_RUN`` name the run records that the manifests cite, and without them a
@@ -162,15 +163,17 @@ Known limitations
   specification, Floorplan, Crossings of the tile grid). The ECO and the
   final SPEF use OpenROAD's extractor, since the layout tool's own read the
   far-end slew of such spans 24 to 39% under sign-off's.
-* The clock stage balances the tree on the layout tool's extraction. On the
-  released layout two adjacent tiles are 21.8 ps apart at SS with the final
-  SPEF (limit 20 ps), and 9.2 ps apart on the layout tool's extraction
-  (runs/top_signoff_4.rst).
-* The glitch check fails 29 nets of the top at SS or FF after simulating
-  each on its own extraction: 27 clock-tree nets and ``net11513`` over 0.24
-  of the supply, and the synchronizer output ``_00237_``, which it cannot
-  judge at SS (run top_signoff_4,
-  Khaki-MMA design specification, Coupled glitch at clock and reset pins).
+* The clock stage takes its offsets from a routed trial read with sign-off's
+  extractor at SS and FF. The two halves of the trunk are not the same wire:
+  the south half takes its length along the south strip (Khaki-MMA design
+  specification, Clock). Adjacent tiles are 13.1 ps apart at SS and 10.4 ps
+  at FF (limit 20 ps, run top_signoff_5).
+* The glitch check fails 17 nets of the top over 0.24 of the supply after
+  simulating each on its own extraction: 13 clock-tree nets pushed by
+  earlier branches of the same tree (0.425 at worst), the reset nets
+  ``net20070`` and ``net20072`` and the tie nets ``net8577`` and ``net8580``
+  into two tile-reset synchronizers (run top_signoff_5, Khaki-MMA design
+  specification, Coupled glitch at clock and reset pins). The tile passes.
 * The router draws the wires of a non-default rule at the default width, so
   the crossings use no width rule.
 * The DRC deck covers part of the die's windows at each level, as the
@@ -185,7 +188,6 @@ The whole release run, ``make signoff SIGNOFF_RELEASE=--release`` on the
 release commit, is recorded in its own run record in ``runs/``. Release 1.0
 is signed off only if that record shows SIGNOFF PASS for ``mma_tile`` and for
 ``khaki_mma`` and the project's own checks pass in the same run. The last
-whole run, top_signoff_4 on commit 09ddde1, recorded SIGNOFF PASS at both
-levels, and every own check passed but the flat timing check at SS (adjacent
-tiles 21.8 ps apart against 20 ps). No release run has been made on that
-record, so release 1.0 is not signed off.
+whole run, top_signoff_5 on commit adcd907, recorded SIGNOFF PASS at both
+levels, and every own check passed but the glitch check (17 top nets over
+0.24 of the supply). No release run has been made on that record, so release 1.0 is not signed off.

@@ -41,3 +41,4 @@ top_r18,2026-12-25,top,trial route (clock trunk),,,,,,,"non-default rule of doub
 top_r19,2026-12-25,top,route (own flat check),,,,0,0,,"north lift buffer to match the south turn; trial offsets from OpenROAD extraction and OpenSTA at SS and FF with FF shares; before the ECO: spread 13.4 ps SS, 11.8 ps FF; insertion 562.6 ps"
 top_r20,2026-12-25,top,sign-off subset (slack electrical),52.5,0,3.6,0,0,,"clean build of b324702: flat spread 13.4 ps SS, 11.8 ps FF, every flat item passes; electrical fails on 2 pins of the net from u_tile_2_1/scan_out[0] (325.8 and 323.8 ps against 320)"
 top_r21,2026-12-25,both,sign-off subset (slack electrical),36.7,0,3.5,0,0,,"clean build of 6e152f2 (tile scan outputs behind BUFx6f): tile slack and electrical pass; top slack and electrical pass; flat spread 13.1 ps SS, 10.4 ps FF; insertion 559.5 / 385.4 ps, skew 69.7 / 66.1 ps"
+top_signoff_5,2026-12-25,both,sign-off (clean make signoff),36.7,0,3.5,0,0,7617.7,"commit adcd907 (layout of 6e152f2): SIGNOFF PASS mma_tile (28) and khaki_mma (30); own checks pass but the glitch check (17 top nets over 0.24 of the supply); adjacent-tile spread 13.1 ps SS, 10.4 ps FF; 2 h 44 min, 26.6 GB"

@@ -1,31 +1,31 @@
 name,figure,value
 khaki_mma,bench_macs_peak,512
 khaki_mma,bench_macs_per_cycle,495.5
-khaki_mma,cell_area_um2,7505.67
-khaki_mma,core_area_um2,267193
-khaki_mma,die_area_um2,269440
+khaki_mma,cell_area_um2,7617.66
+khaki_mma,core_area_um2,267168
+khaki_mma,die_area_um2,269414
 khaki_mma,excepted_endpoints,652
 khaki_mma,exceptions,8
-khaki_mma,hold_slack_ns,0.003371
+khaki_mma,hold_slack_ns,0.003479
 khaki_mma,mac_utilization,0.967773
 khaki_mma,max_delays_ns,1
 khaki_mma,period_ns,1
-khaki_mma,power_mw,250.326
-khaki_mma,setup_slack_ns,0.046665
-khaki_mma,synth_cells,33556
+khaki_mma,power_mw,248.441
+khaki_mma,setup_slack_ns,0.036727
+khaki_mma,synth_cells,33171
 khaki_mma,timed_endpoints,56076
-khaki_mma,wire_length_um,717123
+khaki_mma,wire_length_um,722292
 mma_tile,bench_macs_peak,512
 mma_tile,bench_macs_per_cycle,495.5
-mma_tile,cell_area_um2,4321.6
+mma_tile,cell_area_um2,4330.46
 mma_tile,core_area_um2,7231.68
 mma_tile,die_area_um2,7614.26
 mma_tile,excepted_endpoints,0
 mma_tile,exceptions,2
-mma_tile,hold_slack_ns,0.00732
+mma_tile,hold_slack_ns,0.007004
 mma_tile,period_ns,1
-mma_tile,power_mw,9.21565
-mma_tile,setup_slack_ns,0.012411
+mma_tile,power_mw,9.09488
+mma_tile,setup_slack_ns,0.032582
 mma_tile,synth_cells,25934
 mma_tile,timed_endpoints,22298
-mma_tile,wire_length_um,142338
+mma_tile,wire_length_um,142150

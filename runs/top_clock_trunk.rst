@@ -82,19 +82,19 @@ first place where the top can put a buffer. The tile's scan outputs now leave
 through BUFx6f port buffers, kept from the repairs, and top_r21 is the clean
 build of that change (commit 6e152f2).
 
-==========================  ============  ============  ============  ============
-figure                      top_signoff_4 top_r19       top_r20       top_r21
-==========================  ============  ============  ============  ============
-spread, SS (limit 20 ps)    21.8          13.4          13.4          13.1
-spread, FF (limit 20 ps)    15.3          11.8          11.8          10.4
-widest pair, SS             u_tile_1_0,   u_tile_2_0,   u_tile_2_0,   u_tile_2_1,
-                            u_tile_2_0    u_tile_3_0    u_tile_3_0    u_tile_2_2
-insertion, SS (limit 595)   565.8         562.6         562.6         559.5
-skew, SS (limit 100)        76.6          64.7          64.7          69.7
-insertion / skew, FF        387.2 / 60.1  384.6 / 56.1  384.6 / 56.1  385.4 / 66.1
-setup / hold at sign-off    +46.7 / +3.4                +52.5 / +3.6  +36.7 / +3.5
-electrical at sign-off      pass                        2 slew pins   pass
-==========================  ============  ============  ============  ============
+==========================  ==============  ==============  ==============  ==============
+figure                      top_signoff_4   top_r19         top_r20         top_r21
+==========================  ==============  ==============  ==============  ==============
+spread, SS (limit 20 ps)    21.8            13.4            13.4            13.1
+spread, FF (limit 20 ps)    15.3            11.8            11.8            10.4
+widest pair, SS             u_tile_1_0,     u_tile_2_0,     u_tile_2_0,     u_tile_2_1,
+                            u_tile_2_0      u_tile_3_0      u_tile_3_0      u_tile_2_2
+insertion, SS (limit 595)   565.8           562.6           562.6           559.5
+skew, SS (limit 100)        76.6            64.7            64.7            69.7
+insertion / skew, FF        387.2 / 60.1    384.6 / 56.1    384.6 / 56.1    385.4 / 66.1
+setup / hold at sign-off    +46.7 / +3.4                    +52.5 / +3.6    +36.7 / +3.5
+electrical at sign-off      pass                            2 slew pins     pass
+==========================  ==============  ==============  ==============  ==============
 
 Every flat check passed in top_r20 and top_r21 at both corners, tile edges
 and inside hold at FF included. The tree that stays is that of top_r21, and
