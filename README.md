@@ -96,7 +96,7 @@ The test command, run by CI on a clean checkout, is
 
     .ci/run
 
-On commit dad6ff0 it passed in 19 minutes (1,160 s). It runs the sign-off command's
+On commit 1399ba4 it passed in 20 minutes (1,213 s). It runs the sign-off command's
 lock, design, bench, coverage and mutant checks at both levels, synthesis and the flow through placement of
 the tile with an equivalence proof of the placed netlist, early sign-off at
 both levels, the top through placement, and the project's floorplan check.
