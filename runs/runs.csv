@@ -49,3 +49,4 @@ top_r25,2026-12-25,top,final (own glitch and flat checks),,,,0,0,,"top_r24 with 
 top_r26,2026-12-25,top,final (own glitch and flat checks),9.3,,3.2,0,0,,"3 spacings, 4 on M6, BUFx4f at least on the reset nets (138 sized up), guided return leg: glitch passes at SS and FF (worst 0.235 FF); spread 18.9 ps SS, 17.7 ps FF; insertion 562.7 / 393.2 ps; kept (commit 8e3fab4); setup and hold from the layout tool after the ECO"
 top_r27,2026-12-25,top,final (own glitch and flat checks),1.2,,3.2,0,0,,"top_r26 with 5 spacings on M6: spread 17.7 ps SS, 15.1 ps FF; glitch 1 net at FF (0.243); not kept; setup and hold from the layout tool after the ECO"
 top_signoff_6,2026-12-25,both,sign-off (clean make signoff),21.3,0,3.1,0,0,7719.8,"commit d7c9ddb (layout of 8e3fab4): SIGNOFF PASS mma_tile (28) and khaki_mma (30); every own check passes, glitch included (worst 0.235 FF); adjacent-tile spread 18.9 ps SS, 17.7 ps FF; 2 h 50 min, 27.0 GB"
+release_1,2026-12-25,both,release (make signoff SIGNOFF_RELEASE=--release and make handoff),21.3,0,3.1,0,0,7719.8,"commit c9f33e9 (layout of 8e3fab4): SIGNOFF PASS mma_tile (29) and khaki_mma (31) under the release bars; every figure equal to top_signoff_6's record; every own check passes at SS and FF; hand-off SDC and abstracts pass; 2 h 35 min and 21 min, 27.1 GB"
