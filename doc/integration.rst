@@ -8,15 +8,15 @@ block runs ``core_clk`` at 1.0 GHz and ``ring_clk`` at 200 MHz. Its behaviour
 at the ports is specified in the Khaki-MMA interface, and these notes cover
 what the NPU's top level needs to place, clock, power and test it. The
 outline and pins are those of the released views in ``views/``, written from
-the layout of commit f6875ec. Other figures come from the build top_r10 with
-the tile of tile_signoff_1, unless they name another run. The README gives
-the measured figures against the targets and states whether the block is
-signed off.
+the layout of commit 8e3fab4, which the release run release_1 (commit
+c9f33e9) built again and found equal. Other figures come from that run,
+unless they name another. The README gives the measured figures against the
+targets and states whether the block is signed off.
 
 Outline
 -------
 
-The block is a rectangle of 567.648 x 474.660 um (269,440 um2) with its
+The block is a rectangle of 567.594 x 474.660 um (269,414 um2) with its
 origin at the south-west corner. That is the ``SIZE`` of the released
 abstract, ``views/khaki_mma.lef``, and the die of its floorplan. Every layer
 from M1 to M9 is obstructed over the whole block, so no NPU wire can cross it.
@@ -27,14 +27,15 @@ Floorplan
 ---------
 
 The 4 x 4 tile grid fills the middle of the block, and no cell stands over it
-or in its channels. About 80 of the top's nets cross the grid from north to
-south, between units on opposite sides of it. Each is a single span of wire
-between two buffers just outside the grid's edges, 311 um long plus a jog to
-its line, and the spans lie 1 um apart. The worst of them reads 233.5 ps of
-slew at SS with sign-off's extraction on the trial build top_r12, against
-the limit of 320 ps. The
-Khaki-MMA design specification derives the span and lists the crossing nets
-(Floorplan, Crossings of the tile grid).
+or in its channels. 49 of the top's signal nets and the north half of the
+clock tree cross the grid from north to south, between units on opposite
+sides of it. Each signal crossing is a single span of wire between two
+buffers just outside the grid's edges, 311.8 to 313.1 um long with at most
+2.3 um of jog to its line, and the spans lie 1 um apart. On sign-off's
+extraction at SS the worst span reads 204.8 ps of slew (``net11138``) and
+the clock crossing 233.8 ps, against the limit of 320 ps (crossing check of
+release_1). The Khaki-MMA design specification derives the span and lists
+the crossing nets (Floorplan, Crossings of the tile grid).
 
 Views
 -----
@@ -106,48 +107,48 @@ west to east. Positions are pin centres from the south-west corner, read from
    * - ``core_clk``, ``core_rst_n``, ``scan_enable``
      - south
      - M5
-     - x 276.444 to 276.828
+     - x 276.396 to 276.780
    * - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
      - south
      - M5
-     - x 277.020 to 289.500
+     - x 276.972 to 289.452
    * - ``irq_fault``
      - south
      - M5
-     - x 289.692
+     - x 289.644
    * - ``scan_in[8]`` to ``scan_in[11]``, ``scan_out[8]`` to ``scan_out[11]``
      - south
      - M5
-     - x 289.884 to 291.228, the input and output of each chain in turn
+     - x 289.836 to 291.180, the input and output of each chain in turn
    * - ``unload_valid``, ``unload_ready``, ``unload_last``, ``unload_data``
      - south
      - M5
-     - x 513.036 to 562.572
+     - x 512.988 to 562.524
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
        ``ring_out_valid``, ``ring_out_data``, ``ring_node_id``
      - north
      - M5
-     - x 329.916 to 334.140
+     - x 329.820 to 334.044
    * - ``scan_in[12]``, ``scan_out[12]``
      - north
      - M5
-     - x 334.332 and 334.524
+     - x 334.236 and 334.428
    * - ``scan_in[0]``, ``scan_in[1]``
      - west
      - M4
-     - y 333.180 and 333.372 (tile row 0)
+     - y 332.892 and 333.084 (tile row 0)
    * - ``scan_in[2]``, ``scan_in[3]``
      - west
      - M4
-     - y 255.948 and 256.140 (tile row 1)
+     - y 255.708 and 255.900 (tile row 1)
    * - ``scan_in[4]``, ``scan_in[5]``
      - west
      - M4
-     - y 178.764 and 178.956 (tile row 2)
+     - y 178.476 and 178.668 (tile row 2)
    * - ``scan_in[6]``, ``scan_in[7]``
      - west
      - M4
-     - y 101.532 and 101.724 (tile row 3)
+     - y 101.244 and 101.436 (tile row 3)
    * - ``scan_out[0]`` to ``scan_out[7]``
      - east
      - M4
@@ -171,7 +172,7 @@ clock. In scan shift both clocks run at 100 MHz, each from its pin.
 
 The figures come from the flat clock check (scripts/insertion_delay.tcl, run
 as the Makefile's ``checks`` target runs it) on the routed netlists and SPEF
-of the whole run top_signoff_6 (commit d7c9ddb). They are late arrivals from
+of the release run release_1 (commit c9f33e9). They are late arrivals from
 the ``core_clk`` pin, with the constraints' port driver and 5% derate, over
 97,495 flops (86,640 of them in the tiles) and the 8 SRAM clock pins. Skew is
 taken over the flops alone, because the tree may clock the SRAMs early.
@@ -185,9 +186,23 @@ FF, 0.77 V, 0 C    320.4 and 393.2 ps          72.7 ps
 limit              595 ps                      100 ps
 =================  ==========================  =======
 
-The check takes SS and FF only and was not run at TT. For balancing at TT the
-NPU's clock tool can read the clock tree arcs of ``core_clk`` in the TT
-Liberty view.
+The check takes SS and FF only and was not run at TT. The Liberty check of
+the same run compares the views with flat timing at all three corners from
+the clock edge without derates, and reads ``core_clk`` at the flops 436.4 to
+535.8 ps at SS, 347.2 to 432.9 ps at TT and 291.9 to 374.5 ps at FF. For
+balancing, the
+NPU's clock tool reads the clock tree arcs of ``core_clk`` in the released
+Liberty views, which hold the block's insertion without derate at each
+corner. Their rising-edge values, from the smallest to the largest input
+slew of the tables (0 to 306 ps), are:
+
+======  =========================  =========================
+corner  shortest path (to a flop)  longest path
+======  =========================  =========================
+SS      405.7 to 447.7 ps          503.1 to 543.0 ps
+TT      328.7 to 358.3 ps          413.3 to 440.6 ps
+FF      280.2 to 301.0 ps          362.1 to 380.8 ps
+======  =========================  =========================
 
 Port timing
 -----------
@@ -215,10 +230,31 @@ ring       ``ring_out_valid``, ``ring_out_data``               out  2.25 ns
 =========  ==================================================  ===  =======
 
 The ring ports are timed on ``ring_clk`` and all others on ``core_clk``. In
-scan shift each port has 2.0 ns each way at the 10 ns period, chain 12 on
+the functional mode ``scan_enable``, ``scan_in`` and ``scan_out`` have 500 ps,
+though ``scan_enable`` is held low there and the chains are ignored. In scan
+shift each port has 2.0 ns each way at the 10 ns period, chain 12 on
 ``ring_clk`` and the other chains on ``core_clk``. Inputs are taken as driven
 by a BUFx4_ASAP7_75t_R and outputs as loaded with 10 fF. ``irq_fault`` is a
 level.
+
+The hand-off SDC of each mode and corner holds the budgets with the mean
+arrival resolved to a number: the clock arrival at the port register that
+the constraints take for the mean, early and late, as the timer reads it with
+the derates. In the hand-off of release_1:
+
+=====  ======  ========================  ========================
+mode   corner  ``core_clk``, early/late  ``ring_clk``, early/late
+=====  ======  ========================  ========================
+func   SS      435.6 / 507.0 ps          99.9 / 117.7 ps
+func   TT      345.2 / 399.3 ps          72.7 / 85.0 ps
+func   FF      294.0 / 338.8 ps          57.9 / 67.4 ps
+shift  SS      432.5 / 502.7 ps          99.9 / 117.7 ps
+shift  TT      342.3 / 396.9 ps          72.7 / 85.0 ps
+shift  FF      291.8 / 335.9 ps          57.9 / 67.4 ps
+=====  ======  ========================  ========================
+
+An input's latest arrival in the SDC is its budget plus the late arrival
+(1,057.0 ps for ``cmd_valid`` at SS), and its earliest is the early arrival.
 
 Power
 -----
@@ -240,7 +276,7 @@ The static drop inside the block is limited to 2% of the supply per rail,
 counted from the bumps. The drops of the two levels add, so the tile keeps
 0.5% and the top 1.5%, and the NPU's own drop up to the bumps comes on top.
 The analysis takes 9 mW for each 256x256 SRAM and 5 mW for each 256x128 SRAM.
-In the whole run top_signoff_6 the block's drop reads 1.06% on VDD and
+In the release run release_1 the block's drop reads 1.06% on VDD and
 0.82% on VSS at the top and 0.17% in the tile, and its power at TT with the
 activity of the testbench's sustained workload 248.6 mW at the top and 9.1 mW
 in the tile alone, all estimates on the SRAMs' stated power.
@@ -262,10 +298,11 @@ Scan
 ----
 
 The block has 13 scan chains. ``scan_in[n]`` and ``scan_out[n]`` are the ends
-of chain n. Each tile holds two chains, of 2,708 and 2,707 flops (tile flow,
-layout of tile_signoff_1), and chain 2r + c of the block runs through tile
-chain c of the four tiles of tile row r. The top's own flops form chains 8 to
-12, stitched by location and clock tap (top_r10).
+of chain n. Each tile holds two chains, of 2,708 and 2,707 flops, and chain
+2r + c of the block runs through tile chain c of the four tiles of tile row
+r. The top's own flops form chains 8 to 12, stitched by location and clock
+tap. The lengths below are those that the scan shift check of release_1
+counted on the routed netlists.
 
 ==========  ===========================================  ============  ===========  ============
 chain       contents                                     clock         flops        ends

@@ -5,9 +5,21 @@ Release 1.0 hands the block ``khaki_mma``, with its hardened tile
 ``mma_tile``, to chip integration. It holds the sources that build both
 levels from a clean checkout, and the released LEF and Liberty views that the
 NPU's top level reads. The RTL is the one frozen at commit 9a72303. The
-layout is that of commit f6875ec, the last change to the layout's inputs,
-which plans the top's crossings of the tile grid. Its top was first built as
-the trial build top_r12, and its tile is the same layout as tile_signoff_1.
+layout is that of commit 8e3fab4, the last change to the layout's inputs
+(the glitch measures at clock and reset pins), whose views were committed at
+d7c9ddb and whose figures the whole run top_signoff_6 recorded at e6af5a1.
+
+**Release 1.0 is signed off.** The release run release_1, ``make signoff
+SIGNOFF_RELEASE=--release`` and then ``make handoff`` on a clean checkout of
+commit c9f33e9, gave under the release bars::
+
+   SIGNOFF PASS mma_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS khaki_mma: 31 passed; not applicable: frozen, antenna, faults
+
+Its record check found every figure equal to the recorded one at both
+levels, every one of the project's own checks passed at SS and FF, and the
+hand-off's checks of the SDC and of both abstracts passed. The run record
+is ``runs/release_1.rst``, with the hand-off manifest of each level.
 
 Contents
 --------
@@ -53,7 +65,7 @@ The LEF and Liberty views of both levels are committed in ``views/``:
        0 C)
 
 The first line of each file names the script that wrote it and the layout's
-commit, f6875ec for this release. ``make release`` writes the views into
+commit, 8e3fab4 for this release. ``make release`` writes the views into
 ``build/release/`` from each level's build, taking the commit from the last
 change to ``rtl/``, ``constraints/``, ``flow/`` and ``tools/``, and ``make
 release-views`` copies them from there into ``views/``. Every whole sign-off
@@ -102,7 +114,10 @@ views is described in the Khaki-MMA integration notes.
      - the files with their sizes and SHA-256 digests, the commit, the
        database that the views came from and its run record
 
-The GDS, netlist, SPEF and SDC are rebuilt rather than committed.
+The GDS, netlist, SPEF and SDC are rebuilt rather than committed. The
+manifests of release 1.0, with each file's size and digest, are recorded in
+``runs/release_1.rst``; its LEF and Liberty files have the digests of those
+in ``views/``.
 
 Rebuilding
 ----------
@@ -130,13 +145,30 @@ arrival between adjacent tiles, utilization and channels::
 
    python3 scripts/flat_tables.py build/checks --run RUN --commit COMMIT --output runs/RUN_tables.rst
 
-The run records each level's figures in ``runs/signoff.csv`` and writes the
-top's feed points into ``signoff/khaki_mma.sources.toml`` from the power grid
-stage. On the last whole run (top_signoff_6) the make took 2 h 50 min: 1
-min to build the tile, 10 min for the tile's sign-off beside 10 min of the
-top's layout, 84 min for the top's sign-off and 75 min for the own checks,
-the glitch check included. Its largest process held 27.0 GB, in the top's
-sign-off.
+A whole run records each level's figures in ``runs/signoff.csv``, and a
+release run (``SIGNOFF_RELEASE=--release``) compares its figures with them
+instead, failing on a difference over 2% of the recorded value, or over
+0.02 in the figure's unit where that is larger (slacks in ns), as its report
+states each. Either writes the top's feed
+points into ``signoff/khaki_mma.sources.toml`` from the power grid stage.
+
+The release run release_1 took 2 h 35 min for ``make signoff`` and 21 min
+for ``make handoff``, on a machine with nothing else heavy running; its
+largest process held 27.1 GB (GNU time's maximum resident set), in the top's
+sign-off, and 3.2 GB in the hand-off. Times by part come from the files'
+times:
+
+==========================  ==========  =====================================
+part                        wall time   note
+==========================  ==========  =====================================
+tile build                  1 min       synthesis to views
+tile sign-off               13 min      beside the top's layout
+top layout to views         14 min      synthesis to GDS and views
+top sign-off                84 min      routing and IR drop the longest
+own checks                  55 min      make -k, one after another
+hand-off                    21 min      SDC of both levels written and
+                                        checked, abstracts checked, manifests
+==========================  ==========  =====================================
 
 ``make handoff`` then writes the views of both levels. ``TILE_RUN`` and
 ``TOP_RUN`` name the run records that the manifests cite, and without them a
@@ -167,27 +199,44 @@ Known limitations
   extractor at SS and FF. The two halves of the trunk are not the same wire:
   the south half takes its length along the south strip (Khaki-MMA design
   specification, Clock). Adjacent tiles are 18.9 ps apart at SS and 17.7 ps
-  at FF (limit 20 ps, run top_signoff_6).
+  at FF (limit 20 ps, run release_1), a margin of 1.1 ps that another layout
+  can lose.
 * Against glitch, every net into a reset pin and every clock net above the
   leaves carries a rule of wider spacing. The worst top net reads 0.235 of
-  the supply at FF against the limit of 0.24 (run top_signoff_6, Khaki-MMA
+  the supply at FF against the limit of 0.24 (run release_1, Khaki-MMA
   design specification, Coupled glitch at clock and reset pins), and the
   router puts parts of some clock nets on M4 where M6 is full.
 * The router drew the wires of a non-default rule of double width at the
   default width (top_r18), so neither the crossings nor the clock use a
   width rule; rules of wider spacing alone are drawn as given.
-* The DRC deck covers part of the die's windows at each level, as the
-  README's table states.
+* The DRC deck runs on part of the die's windows at each level, as the
+  sign-off command draws them: 36 of the tile's 84 windows and 548 of the
+  top's 2,736 in release_1, and markers in the rules that the kit's stock
+  blocks break too are not judged (21,905 in 11 rules in the tile, 502,470
+  in 17 rules at the top). The SRAMs are black boxes there.
+* ASAP7 has no LVS deck: the sign-off command traces the GDS's metal and vias
+  to the cells' pins and extracts no device, and at the top it traces the
+  tile to its pins without looking inside.
 * The flat clock check reads SS and FF only, so the block's insertion at TT
-  has no figure of its own.
+  has no figure of its own; the TT Liberty view's clock tree arcs and the
+  hand-off SDC's port arrivals at TT stand in (Khaki-MMA integration notes,
+  Clocks and Port timing).
+* Five mutants of the top and two of the tile survive the testbench; each
+  changes no port value that the interface fixes (runs/mutants_1.rst), and
+  the mutant bars pass.
 
 Open items
 ----------
 
-The whole release run, ``make signoff SIGNOFF_RELEASE=--release`` on the
-release commit, is recorded in its own run record in ``runs/``. Release 1.0
-is signed off only if that record shows SIGNOFF PASS for ``mma_tile`` and for
-``khaki_mma`` and the project's own checks pass in the same run. The last
-whole run, top_signoff_6 on commit d7c9ddb, recorded SIGNOFF PASS at both
-levels, and every own check passed at SS and FF. No release run has been
-made on that record yet, so release 1.0 is not signed off.
+None blocks the release. What the release leaves open, each with its figure:
+
+* the thin margins named above: 0.005 of the supply in the glitch check and
+  1.1 ps of adjacent-tile spread, both on release_1;
+* the SRAMs' layout and corner views, which the kit does not ship, so that
+  the GDS, DRC, LVS, IR drop, power and the timing through the SRAMs rest on
+  abstracts and a derated typical view;
+* the DRC windows that the deck did not draw;
+* CI once failed its tile function step on the sign-off command's own errors
+  (a bench run that ends with BENCH PASS read as giving no verdict, and a
+  missing proof file of the mutant step); the same commit then passed, and
+  the cause is not known.

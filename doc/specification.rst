@@ -580,7 +580,8 @@ once, at detailed placement:
   single gate or flop as the far load gets its buffer too.
 * Both buffers of each span stand on free sites just outside the keep-out
   at the two edges, on lines 1 um apart in the drivers' order about their
-  mean, so that the 83 spans take about 90 um of the grid's 465 um width.
+  mean, so that the 83 spans of top_r14 took about 90 um of the grid's 465
+  um width, and the 49 of release_1 take about 50 um.
   Buffers wider than the pitch step back by a row from their neighbours.
   The two reset spans (``core_rst_sync_n`` to the unit synchronizers and a
   tile reset) get a free line on each side.
@@ -604,8 +605,22 @@ net's glitch is the smaller of the charge-sharing bound C\ :sub:`c` / (C\
 :sub:`c` + C\ :sub:`g`) and Devgan's bound R C\ :sub:`c` / t\ :sub:`r`,
 with the driver's resistance at SS and each neighbour's fastest slew.
 
-On the final layout (clean build top_r14 of commit f8d0dbb, sign-off's
-extraction at SS, read by the crossing check) the plan leaves 83 signal
+On the released layout (release run release_1 of commit c9f33e9, layout of
+8e3fab4, sign-off's extraction at SS, read by the crossing check) the plan
+leaves 49 signal spans and the north clock root. The spans are 311.8 to
+313.1 um long with at most 2.3 um of jog, couple 0.0002 fF/um on average and
+0.001 fF/um at most, and the worst reads 204.8 ps (``net11138``, whose
+ground capacitance is 0.136 fF/um against 0.112 to 0.118 fF/um on the
+others), 83.2 ps under the 288 ps target. The clock crossing reads 233.8 ps
+over 329.4 um. The plan's stages have not changed since top_r14, whose
+figures follow; the count of spans fell from 83 to 49 between the whole runs
+top_signoff_4 and top_signoff_5, with a new synthesis of the top (33,556
+cells before, 33,171 after, counted by sign-off), and the cause in the
+netlist was not traced.
+
+On the first final layout of the plan (clean build top_r14 of commit
+f8d0dbb, sign-off's extraction at SS, read by the crossing check) the plan
+leaves 83 signal
 spans and the north clock root, all north to south. The spans are 311.9 to
 313.3 um long with at most 2.5 um of jog, couple 0.0013 fF/um on average
 and 0.038 fF/um at most, and the worst reads 249.2 ps (``net11583``), 38.8

@@ -9,58 +9,69 @@ collector, a sequencer and a configuration ring node.
 
 ![The routed top](doc/images/khaki_mma_routed.png)
 
-The picture is drawn by `flow/top/picture.tcl` from the routed top.
+The picture of release 1.0 (layout of commit 8e3fab4) is drawn by
+`flow/top/picture.tcl` from the routed top.
 
-**Status: signed off at both levels, every own check passing.** One whole
-`make signoff` on a clean checkout of commit d7c9ddb (layout of 8e3fab4, run
-record top_signoff_6) gave SIGNOFF PASS for `mma_tile` (28 checks) and for
-`khaki_mma` (30 checks), and every one of the project's own checks passed at
-SS and FF, the glitch check at clock and reset pins included. Release 1.0
-has had no release run yet. RTL freeze is at commit 9a72303.
+**Status: release 1.0, signed off.** Release 1.0 is the layout of commit
+8e3fab4, released in the views of commit d7c9ddb and recorded by the whole
+run top_signoff_6 (commit e6af5a1). Its release run release_1, `make signoff
+SIGNOFF_RELEASE=--release` and then `make handoff` on a clean checkout of
+commit c9f33e9, gave under the release bars
+
+    SIGNOFF PASS mma_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS khaki_mma: 31 passed; not applicable: frozen, antenna, faults
+
+with every figure equal to the recorded one, every one of the project's own
+checks passing at SS and FF, and the hand-off's checks passing
+(`runs/release_1.rst`). The hand-off views are described in
+`doc/release.rst`, and their use by the NPU in `doc/integration.rst`. RTL
+freeze is at commit 9a72303.
 
 ## Targets and results
 
 Figures come from the whole run top_signoff_6 on commit d7c9ddb, its tile
-part and its own checks, unless another run is named. Records are in `runs/`,
-and `runs/top_signoff_6_tables.rst` gives the flat timing of each instance and
-each adjacent pair.
+part and its own checks, unless another run is named. The last column gives
+the verdict of the release run release_1 on commit c9f33e9, which measured
+every figure again and found each equal. Records are in `runs/`, and
+`runs/release_1_tables.rst` gives the flat timing of each instance and each
+adjacent pair.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, setup | 1.0 GHz | tile +32.6 ps; top +21.3 ps | top_signoff_6 |
-| hold, every corner and mode | 0 ps | tile +7.0 ps; top +3.1 ps | top_signoff_6 |
-| slew, capacitance | Liberty and SDC limits | pass at both levels; worst top slew 230.7 ps against 320 | top_signoff_6 |
-| crossings of the tile grid, slew at SS | 288 ps target | 50 crossings, worst span 204.8 ps (net11138), the north clock crossing 230.7 ps at clk_north/A | top_signoff_6 (crossing check, sign-off) |
-| coupled glitch at clock and reset pins | 0.24 of the supply | pass: top 0.214 (SS) and 0.235 (FF) at worst; tile 0.166 and 0.213 | top_signoff_6 (glitch check) |
-| accumulate loop, each of the 16 instances, flat | 0 ps | +60.7 ps in every instance | top_signoff_6 |
-| operand hop inside each instance, flat | 0 ps | +157.6 ps at worst (u_tile_1_1), +271.4 ps in the others | top_signoff_6 |
-| inside each instance, flat, setup SS / hold FF | 0 ps | +60.7 / +8.1 ps in every instance | top_signoff_6 |
-| every tile edge, flat, setup SS / hold FF | 0 ps | +350.9 / +21.8 ps worst | top_signoff_6 |
-| clock arrival spread, adjacent tiles, SS / FF | 20 ps | 18.9 / 17.7 ps widest (u_tile_2_1 to u_tile_3_1 at both) | top_signoff_6 |
-| insertion delay, core_clk to any flop or SRAM, SS / FF | 595 ps | 562.7 / 393.2 ps | top_signoff_6 |
-| clock skew over all flops, SS / FF | 100 ps | 78.4 / 72.7 ps | top_signoff_6 |
-| port registers against their mean arrival | 50 ps | tile 13.6 ps, top 11.6 ps | top_signoff_6 |
-| throughput, K = 256, weights used 4 times | 480 of 512 MACs a cycle | 495.5 | top_signoff_6 |
-| tile cells | 26,000 planned | 25,931 counted by sign-off without buffers and ties | top_signoff_6 |
-| top cells of its own | 33,600 planned, 34,000 in the limits | 33,164 counted by sign-off without buffers and ties | top_signoff_6 |
-| utilization of the final layouts | tile 58%, top 53% | tile 60.3%, top 53.9% (within 3 points of the targets) | top_signoff_6 (floorplan check) |
-| outline, tile ratio, channels | tile about 1.6:1, channels at most 10 um | tile 1.59:1 (110.2 x 69.1 um); channels 8.02 to 8.11 um | top_signoff_6 (floorplan check) |
-| SLVT share | at most 35% a level | tile 0.2%, top 8.2% | top_signoff_6 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.17%; top 1.06% (VDD) and 0.82% (VSS), an estimate on the SRAMs' stated power | top_signoff_6 |
-| DRC, LVS, routing | clean | clean at both levels (deck on part of the die) | top_signoff_6 |
-| power, workload at TT | | tile 9.1 mW; top 248.6 mW | top_signoff_6 |
-| mutants caught, all / control | 85% / 70% | tile 96.7% / 95.0%; top 90.0% / 90.0% | top_signoff_6 |
-| scan shift through every chain | pass | pass, 13 chains at the top, 2 in the tile | top_signoff_6 |
+| target | limit | measured | run | release_1 |
+|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV, setup | 1.0 GHz | tile +32.6 ps; top +21.3 ps | top_signoff_6 | pass, equal |
+| hold, every corner and mode | 0 ps | tile +7.0 ps; top +3.1 ps | top_signoff_6 | pass, equal |
+| slew, capacitance | Liberty and SDC limits | pass at both levels; worst top slew 233.8 ps at FF (230.7 ps at SS), at clk_north/A, against 320 | top_signoff_6 | pass, equal |
+| crossings of the tile grid, slew at SS | 288 ps target | 50 crossings, worst span 204.8 ps (net11138), the north clock crossing 230.7 ps at clk_north/A | top_signoff_6 (crossing check, sign-off) | pass, equal |
+| coupled glitch at clock and reset pins | 0.24 of the supply | pass: top 0.214 (SS) and 0.235 (FF) at worst; tile 0.166 and 0.213 | top_signoff_6 (glitch check) | pass, equal |
+| accumulate loop, each of the 16 instances, flat | 0 ps | +60.7 ps in every instance | top_signoff_6 | pass, equal |
+| operand hop inside each instance, flat | 0 ps | +157.6 ps at worst (u_tile_1_1), +271.4 ps in the others | top_signoff_6 | pass, equal |
+| inside each instance, flat, setup SS / hold FF | 0 ps | +60.7 / +8.1 ps in every instance | top_signoff_6 | pass, equal |
+| every tile edge, flat, setup SS / hold FF | 0 ps | +350.9 / +21.8 ps worst | top_signoff_6 | pass, equal |
+| clock arrival spread, adjacent tiles, SS / FF | 20 ps | 18.9 / 17.7 ps widest (u_tile_2_1 to u_tile_3_1 at both) | top_signoff_6 | pass, equal |
+| insertion delay, core_clk to any flop or SRAM, SS / FF | 595 ps | 562.7 / 393.2 ps | top_signoff_6 | pass, equal |
+| clock skew over all flops, SS / FF | 100 ps | 78.4 / 72.7 ps | top_signoff_6 | pass, equal |
+| port registers against their mean arrival | 50 ps | tile 13.6 ps, top 11.6 ps | top_signoff_6 | pass, equal |
+| throughput, K = 256, weights used 4 times | 480 of 512 MACs a cycle | 495.5 | top_signoff_6 | pass, equal |
+| tile cells | 26,000 planned | 25,931 counted by sign-off without buffers and ties | top_signoff_6 | pass, equal |
+| top cells of its own | 33,600 planned, 34,000 in the limits | 33,164 counted by sign-off without buffers and ties | top_signoff_6 | pass, equal |
+| utilization of the final layouts | tile 58%, top 53% | tile 60.3%, top 53.9% (within 3 points of the targets) | top_signoff_6 (floorplan check) | pass, equal |
+| outline, tile ratio, channels | tile about 1.6:1, channels at most 10 um | tile 1.59:1 (110.2 x 69.1 um); channels 8.02 to 8.11 um | top_signoff_6 (floorplan check) | pass, equal |
+| SLVT share | at most 35% a level | tile 0.2%, top 8.2% | top_signoff_6 | pass, equal |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.17%; top 1.06% (VDD) and 0.82% (VSS), an estimate on the SRAMs' stated power | top_signoff_6 | pass, equal |
+| DRC, LVS, routing | clean | clean at both levels (deck on part of the die) | top_signoff_6 | pass, equal |
+| power, workload at TT | | tile 9.1 mW; top 248.6 mW | top_signoff_6 | pass, equal |
+| mutants caught, all / control | 85% / 70% | tile 96.7% / 95.0%; top 90.0% / 90.0% | top_signoff_6 | pass, equal |
+| scan shift through every chain | pass | pass, 13 chains at the top, 2 in the tile | top_signoff_6 | pass, equal |
 
 `runs/signoff.csv` holds the figures that top_signoff_6 recorded, and
-`runs/runs.csv` the table of all runs. The whole make took 2 h 50 min, the
-top's sign-off 84 min of it, and its largest process held 27.0 GB.
+`runs/runs.csv` the table of all runs. The whole make of top_signoff_6 took
+2 h 50 min and that of release_1 2 h 35 min, the top's sign-off 84 min of
+each, and the largest process held 27.0 and 27.1 GB.
 
 ## Open items
 
-- No release run (`make signoff SIGNOFF_RELEASE=--release`) and no
-  `make handoff` on the recorded commit yet, so release 1.0 is not signed
-  off.
+Release 1.0 is signed off; these stay open beside it.
+
 - Thin margins of this layout: the worst top net in the glitch check reads
   0.235 of the supply at FF against 0.24, and the widest adjacent-tile spread
   18.9 ps at SS against 20 ps. A later layout can lose either; both checks
