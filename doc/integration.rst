@@ -190,10 +190,9 @@ The check takes SS and FF only and was not run at TT. The Liberty check of
 the same run compares the views with flat timing at all three corners from
 the clock edge without derates, and reads ``core_clk`` at the flops 436.4 to
 535.8 ps at SS, 347.2 to 432.9 ps at TT and 291.9 to 374.5 ps at FF. For
-balancing, the
-NPU's clock tool reads the clock tree arcs of ``core_clk`` in the released
-Liberty views, which hold the block's insertion without derate at each
-corner. Their rising-edge values, from the smallest to the largest input
+balancing, the NPU's clock tool reads the clock tree arcs of ``core_clk`` in
+the released Liberty views, which hold the block's insertion without derate
+at each corner. Their rising-edge values, from the smallest to the largest input
 slew of the tables (0 to 306 ps), are:
 
 ======  =========================  =========================
