@@ -105,28 +105,29 @@ The test command, run by CI on a clean checkout, is
 
     .ci/run
 
-On commit ad4223c it passed in 21 minutes (1,253 s). The try before on the
-same commit failed in its tile function step: the sign-off command read one
-bench run (`startup`) as giving no verdict, though its log ends with
-`BENCH PASS`, and its mutant step stopped on a missing proof file of its own
-(FileNotFoundError). The failure did not come back, and its cause is not
-known. It runs the sign-off command's
-lock, design, bench, coverage and mutant checks at both levels, synthesis and the flow through placement of
-the tile with an equivalence proof of the placed netlist, early sign-off at
-both levels, the top through placement, and the project's floorplan check.
+On commit c9f33e9 it passed in 21 minutes (1,239 s), as it did on ad4223c
+(1,253 s). One earlier try on ad4223c failed in its tile function step: the
+sign-off command read one bench run (`startup`) as giving no verdict, though
+its log ends with `BENCH PASS`, and its mutant step stopped on a missing
+proof file of its own (FileNotFoundError). The failure did not come back,
+and its cause is not known. The test runs the sign-off command's lock,
+design, bench, coverage and mutant checks at both levels, synthesis and the
+flow through placement of the tile with an equivalence proof of the placed
+netlist, early sign-off at both levels, the top through placement, and the
+project's floorplan check.
 
-`make tile` and `make top` build the levels stage by stage into `build/`, and a
-stage reruns only when the content of its inputs changes. `make signoff` runs
-the sign-off command on the tile and then the top, and the project's own
-checks (`make signoff SIGNOFF_RELEASE=--release` applies the release bars); `make handoff` builds the GDS, LEF, Liberty, netlist, SPEF and SDC
-of each level for chip integration.
+`make tile` and `make top` build the levels stage by stage into `build/`,
+and a stage reruns only when the content of its inputs changes. `make
+signoff` runs the sign-off command on the tile and then the top, and the
+project's own checks (`make signoff SIGNOFF_RELEASE=--release` applies the
+release bars); `make handoff` builds the GDS, LEF, Liberty, netlist, SPEF
+and SDC of each level for chip integration.
 
 The project needs these installed tools: the machine's `signoff` command,
 which is the project's sign-off; synthesis, layout, simulation and
 equivalence tools, whose versions, commands and the step each runs are in
 `tools/README.rst`; OpenROAD for pictures, the top's parasitics and the
-crossing check, KLayout for the GDS
-merge, Verilator, and Python 3.
+crossing check, KLayout for the GDS merge, Verilator, and Python 3.
 
 ## Layout of the repository
 
