@@ -105,14 +105,14 @@ The test command, run by CI on a clean checkout, is
 
     .ci/run
 
-On commit c9f33e9 it passed in 21 minutes (1,239 s), as it did on ad4223c
-(1,253 s). One earlier try on ad4223c failed in its tile function step: the
-sign-off command read one bench run (`startup`) as giving no verdict, though
-its log ends with `BENCH PASS`, and its mutant step stopped on a missing
-proof file of its own (FileNotFoundError). The failure did not come back,
-and its cause is not known. The test runs the sign-off command's lock,
-design, bench, coverage and mutant checks at both levels, synthesis and the
-flow through placement of the tile with an equivalence proof of the placed
+On commit 78f1aeb it passed in 19 minutes (1,136 s), as it did on c9f33e9
+(1,239 s) and ad4223c (1,253 s). One earlier try on ad4223c failed in its tile
+function step: the sign-off command read one bench run (`startup`) as giving
+no verdict, though its log ends with `BENCH PASS`, and its mutant step stopped
+on a missing proof file of its own (FileNotFoundError). The failure did not
+come back, and its cause is not known. The test runs the sign-off command's
+lock, design, bench, coverage and mutant checks at both levels, synthesis and
+the flow through placement of the tile with an equivalence proof of the placed
 netlist, early sign-off at both levels, the top through placement, and the
 project's floorplan check.
 
