@@ -206,11 +206,30 @@ Each PE keeps the mod-3 residue of its sum, built from the residues of its
 operands. The drain collector checks every result against its residue. The
 residue of a 32-bit two's-complement value v with unsigned reading u and sign s
 is (u mod 3 - s) mod 3, because 2^32 mod 3 = 1. On the first mismatch the error
-log records the result's row (0 to 15) and column (0 to 31), and counts later
+log records the result's row (0 to 15) and column (0 to 31) and the result
+slot (0 to 7) of the block that the result belongs to, and counts later
 mismatches. Mismatches seen in the same cycle are taken in order of row. The
 log holds until it is cleared. A mismatch in the cycle of a clear starts the
-new log. The unloaded result is the value as it left the array, with the
-flipped bit, so the host can see it.
+new log, with that mismatch's row, column and slot. The unloaded result is the
+value as it left the array, with the flipped bit, so the host can see it.
+
+The four tile rows drain one after another, so in some cycles one tile row
+still drains a block while the tile row above it already drains the next
+block. The slot is then that of the recorded row's own block, whichever block
+the other rows hold. The count takes mismatches of every block, and the log
+does not say which block a counted mismatch came from.
+
+The slot names a place in the result buffers, not a compute. A later compute
+can fill the same slot again before the host reads the log, and a clear also
+drops every mismatch that arrived between the host's read and the clear. With
+a count of 0 the recorded slot's first compute since the last clear (or since
+reset) is the one to compute again. With a count above 0, every block that
+drained since the last clear is suspect. A host that reuses a slot only after
+reading the log, and that clears only while ``STATUS`` reads 0, never meets
+either case. While the log is not valid, and after reset, row, column and slot
+read 0.
+
+The slot field is new in release 1.1. In release 1.0 bits 11:9 read 0.
 
 ``irq_fault`` is high while the log is valid and ``CONTROL.irq_enable`` is set.
 
@@ -254,8 +273,8 @@ address  name            access  contents
 0x02     ``BYPASS_LO``   RW      tiles 0 to 7, 4 bits each
 0x03     ``BYPASS_HI``   RW      tiles 8 to 15, 4 bits each
 0x04     ``INJECT``      RW      bits 4:0 bit, 9:5 column, 13:10 row, 31 arm
-0x05     ``ERROR_LOG``   R, W1C  bits 3:0 row, 8:4 column, 19:12 count,
-                                 31 valid
+0x05     ``ERROR_LOG``   R, W1C  bits 3:0 row, 8:4 column, 11:9 slot,
+                                 19:12 count, 31 valid
 0x06     ``STATUS``      R       bit 0 a block is in the array or the drain
 0x07     ``ACTIVE``      R, W    active cycles, any write clears
 =======  ==============  ======  ===============================================
