@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include flow/top/top.mk
+-include flow/eco/eco.mk
 
 TILE_BUILD := build/tile
 TILE_RTL := rtl/mma_pkg.sv rtl/mma_clock_gate.sv rtl/mma_pe.sv rtl/mma_tile.sv
@@ -188,8 +189,26 @@ release-views: $(TILE_RELEASE) $(TOP_RELEASE)
 	mkdir -p views
 	cp $^ views/
 
-# Sign-off of both levels, tile first, then the project's own checks
-TOP_FINAL := build/top/6_final
+# Sign-off of both levels, tile first, then the project's own checks.
+# CHECK_LEVEL = eco holds the checks to the release 1.1 top, which the ECO
+# made from the 1.0 top, and 1.0 holds them to the 1.0 top.
+CHECK_LEVEL ?= eco
+ifeq ($(CHECK_LEVEL),eco)
+CHECK_TOP := $(ECO_BUILD)
+CHECK_TOP_TARGETS := eco
+CHECK_TOP_SIGNOFF := build/signoff/khaki_mma_eco
+CHECK_DESIGN := designs/khaki_mma_eco.json
+CHECKS := build/checks_eco
+else ifeq ($(CHECK_LEVEL),1.0)
+CHECK_TOP := $(TOP_BUILD)
+CHECK_TOP_TARGETS := top-final top-views
+CHECK_TOP_SIGNOFF := build/signoff/khaki_mma
+CHECK_DESIGN := designs/khaki_mma.json
+CHECKS := build/checks
+else
+$(error CHECK_LEVEL is $(CHECK_LEVEL), and must be eco or 1.0)
+endif
+TOP_FINAL := $(CHECK_TOP)/6_final
 TILE_FINAL := $(TILE_BUILD)/6_final
 
 .PHONY: signoff signoff-tile signoff-top checks handoff
@@ -201,8 +220,17 @@ TILE_FINAL := $(TILE_BUILD)/6_final
 signoff:
 	$(MAKE) tile
 	status=0; \
+	$(MAKE) -j2 signoff-eco || status=1; \
+	$(MAKE) -k checks CHECK_LEVEL=eco || status=1; \
+	exit $$status
+
+# The 1.0 top's own sign-off, which the release 1.1 run leaves out
+.PHONY: signoff-1.0
+signoff-1.0:
+	$(MAKE) tile
+	status=0; \
 	$(MAKE) -j2 signoff-top || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks CHECK_LEVEL=1.0 || status=1; \
 	exit $$status
 
 # Each whole run records its figures in runs/signoff.csv. SIGNOFF_RELEASE =
@@ -221,9 +249,14 @@ signoff-top: signoff-tile top-final $(TOP_RELEASE)
 	signoff run signoff/khaki_mma.toml -j 8 $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/khaki_mma \
 		2>&1 | tee build/signoff_khaki_mma.log; exit $${PIPESTATUS[0]}
 
+# The ECO's top, from the routed 1.0 top
+signoff-eco: signoff-tile eco $(ECO_RELEASE)
+	python3 scripts/power_sources.py build/top/power_sources.csv > signoff/khaki_mma.sources.toml
+	signoff run signoff/khaki_mma_eco.toml -j 8 $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/khaki_mma_eco \
+		2>&1 | tee build/signoff_khaki_mma_eco.log; exit $${PIPESTATUS[0]}
+
 # The hand-off SDCs are written and checked on the final layouts in a folder
 # of the checks' own, apart from the hand-off's.
-CHECKS := build/checks
 CHECKS_SDC := $(CHECKS)/handoff_sdc
 CHECKS_SDC_RUN = HANDOFF_DIR=$(CHECKS_SDC) HANDOFF_WORK=$(CHECKS_SDC)/work CHECK_WORK=$(CHECKS_SDC)/check \
 	TOP_DB=$(TOP_FINAL).def TOP_SPEF=$(TOP_FINAL).spef TILE_DB=$(TILE_FINAL).def TILE_SPEF=$(TILE_FINAL).spef \
@@ -241,17 +274,17 @@ check-expected:
 	scripts/expect_failures
 
 check-resets:
-	scripts/reset_unknowns
+	scripts/reset_unknowns $(CHECK_DESIGN)
 
-check-scan: tile top-final
+check-scan: tile $(CHECK_TOP_TARGETS)
 	scripts/scan_shift_sim mma_tile $(TILE_FINAL).v
 	scripts/scan_shift_sim khaki_mma $(TOP_FINAL).v $(TILE_FINAL).v
 
-check-vt: tile top-final
+check-vt: tile $(CHECK_TOP_TARGETS)
 	tclsh scripts/vt_share.tcl mma_tile $(TILE_FINAL).v khaki_mma $(TOP_FINAL).v
 
 # Each corner's whole report stays in its log, for the run record's tables.
-check-flat: tile top-final
+check-flat: tile $(CHECK_TOP_TARGETS)
 	mkdir -p $(CHECKS)
 	status=0; for corner in SS FF; do \
 		CORNER=$$corner TOP_NETLIST=$(TOP_FINAL).v TILE_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
@@ -260,7 +293,7 @@ check-flat: tile top-final
 		grep -E '^(FAIL|FLAT) ' $(CHECKS)/flat_$$corner.log || { echo "FLAT FAIL $$corner: no verdict"; status=1; }; \
 	done; exit $$status
 
-check-insertion: tile top-final
+check-insertion: tile $(CHECK_TOP_TARGETS)
 	status=0; for corner in SS FF; do \
 		CORNER=$$corner TOP_NETLIST=$(TOP_FINAL).v TILE_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
 		TILE_SPEF=$(TILE_FINAL).spef SDC=constraints/khaki_mma.sdc sta -no_init -exit scripts/insertion_delay.tcl || status=1; \
@@ -270,7 +303,7 @@ check-insertion: tile top-final
 # against the placed ones
 FLOORPLAN_RUN = openroad -no_init -threads 4 -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan-final: tile top-final
+check-floorplan-final: tile $(CHECK_TOP_TARGETS)
 	mkdir -p $(CHECKS)
 	status=0; \
 	LEVEL=mma_tile DEF=$(TILE_FINAL).def SETTINGS=flow/tile/settings.tcl \
@@ -280,18 +313,19 @@ check-floorplan-final: tile top-final
 	grep -h -E '^(FAIL|FLOORPLAN) ' $(CHECKS)/floorplan_mma_tile.log $(CHECKS)/floorplan_khaki_mma.log; \
 	exit $$status
 
-check-liberty: tile top-final
+check-liberty: tile $(CHECK_TOP_TARGETS)
 	mkdir -p $(CHECKS)
-	$(call layout,scripts/check_liberty.tcl,$(CHECKS)/liberty.log); \
+	TOP_NETLIST=$(TOP_FINAL).v TOP_SPEF=$(TOP_FINAL).spef VIEW_DIR=$(CHECK_TOP)/views LIBERTY_WORK=$(CHECKS)/liberty \
+		$(call layout,scripts/check_liberty.tcl,$(CHECKS)/liberty.log); \
 		status=$$?; grep -E '^(PASS|FAIL|LIBERTY)' $(CHECKS)/liberty.log | grep -E '^(FAIL|LIBERTY)'; exit $$status
 
 # Crossings of the tile grid on the layout and SS extraction that sign-off
 # read, then the same check on a copy with one span buffer moved and cut
 # down, which must fail
-CROSSINGS_RUN = CROSSINGS_DEF=build/signoff/khaki_mma/layout/final.def \
-	CROSSINGS_SPEF=build/signoff/khaki_mma/parasitics/SS.spef
+CROSSINGS_RUN = CROSSINGS_DEF=$(CHECK_TOP_SIGNOFF)/layout/final.def \
+	CROSSINGS_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/SS.spef
 
-check-crossings: tile top-final
+check-crossings: tile $(CHECK_TOP_TARGETS)
 	mkdir -p $(CHECKS)
 	$(CROSSINGS_RUN) openroad -no_init -threads 4 -no_splash -exit scripts/check_crossings.tcl \
 		> $(CHECKS)/crossings.log 2>&1; status=$$?; \
@@ -304,11 +338,14 @@ check-crossings: tile top-final
 # pin, at both levels and at SS and FF, on sign-off's netlists and
 # extraction, then the same check with one reset net coupled 50 times as
 # strongly, which must fail
-check-glitch: tile top-final
+GLITCH_RUN = GLITCH_NETLIST_TOP=$(CHECK_TOP_SIGNOFF)/layout/final.v \
+	GLITCH_SPEF_TOP_SS=$(CHECK_TOP_SIGNOFF)/parasitics/SS.spef GLITCH_SPEF_TOP_FF=$(CHECK_TOP_SIGNOFF)/parasitics/FF.spef
+
+check-glitch: tile $(CHECK_TOP_TARGETS)
 	mkdir -p $(CHECKS)
-	GLITCH_WORK=$(CHECKS)/glitch sta -no_init -exit scripts/check_glitch.tcl > $(CHECKS)/glitch.log 2>&1; \
+	$(GLITCH_RUN) GLITCH_WORK=$(CHECKS)/glitch sta -no_init -exit scripts/check_glitch.tcl > $(CHECKS)/glitch.log 2>&1; \
 		status=$$?; grep -E '^(FAIL|FAULT|VICTIMS|GLITCH)' $(CHECKS)/glitch.log; \
-	GLITCH_GOOD_LOG=$(CHECKS)/glitch/khaki_mma_SS.log GLITCH_BAD_WORK=$(CHECKS)/glitch_bad \
+	$(GLITCH_RUN) GLITCH_GOOD_LOG=$(CHECKS)/glitch/khaki_mma_SS.log GLITCH_BAD_WORK=$(CHECKS)/glitch_bad \
 		scripts/glitch_bad_input || status=1; \
 	exit $$status
 
@@ -326,13 +363,13 @@ holding-table:
 	HOLDING_JOBS=4 scripts/holding_resistance $(CHECKS)/holding $(GLITCH_DRIVERS) > $(CHECKS)/holding_resistance.tsv
 	mv $(CHECKS)/holding_resistance.tsv scripts/holding_resistance.tsv
 
-check-abstract: tile top-final
+check-abstract: tile $(CHECK_TOP_TARGETS)
 	tclsh scripts/check_abstract.tcl mma_tile $(TILE_VIEWS)/mma_tile.lef $(TILE_FINAL).def $(TILE_FINAL).v \
 		$(TILE_LIBS) $(TILE_FLOW_LIBS)
-	tclsh scripts/check_abstract.tcl khaki_mma $(TOP_BUILD)/views/khaki_mma.lef $(TOP_FINAL).def $(TOP_FINAL).v \
-		$(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/views/khaki_mma_$(corner).lib)
+	tclsh scripts/check_abstract.tcl khaki_mma $(CHECK_TOP)/views/khaki_mma.lef $(TOP_FINAL).def $(TOP_FINAL).v \
+		$(foreach corner,$(TOP_CORNERS),$(CHECK_TOP)/views/khaki_mma_$(corner).lib)
 
-check-handoff-sdc: tile top-final
+check-handoff-sdc: tile $(CHECK_TOP_TARGETS)
 	rm -rf $(CHECKS_SDC)
 	mkdir -p $(CHECKS_SDC)
 	$(CHECKS_SDC_RUN) scripts/handoff_sdc.tcl > $(CHECKS_SDC)/handoff_sdc.log 2>&1 || \

@@ -75,7 +75,7 @@ doc/images/khaki_mma_eco_routed.png: $(ECO_BUILD)/6_final.odb flow/eco/picture.t
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/eco/picture.tcl > $(ECO_BUILD)/picture.log 2>&1
 
 # Release 1.1 views, each with a first line that names its script and the
-# commit of the ECO's inputs
+# commit of the layout's inputs
 ECO_RELEASE_DIR := build/release/1.1
 ECO_RELEASE_COMMIT := $(ECO_RELEASE_DIR)/.layout_commit
 ECO_RELEASE := $(ECO_RELEASE_DIR)/khaki_mma.lef $(foreach corner,$(TOP_CORNERS),$(ECO_RELEASE_DIR)/khaki_mma_$(corner).lib)
@@ -85,7 +85,7 @@ release-eco: $(ECO_RELEASE)
 
 $(ECO_RELEASE_COMMIT): FORCE
 	@mkdir -p $(@D)
-	@git log -1 --format=%h -- rtl constraints flow tools eco > $@.new && test -s $@.new || { rm -f $@.new; exit 1; }
+	@git log -1 --format=%h -- rtl constraints flow tools eco/1_rtl.patch > $@.new && test -s $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_RELEASE_DIR)/khaki_mma.lef: $(ECO_BUILD)/views/khaki_mma.lef $(ECO_RELEASE_COMMIT) scripts/release_view
