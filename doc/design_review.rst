@@ -385,3 +385,113 @@ The first pass also noted that the weight SRAMs have all their pins on the
 macro's west edge, so they can face west or east but not south toward the
 grid. The floorplan mirrors one of them, and the two face each other across
 the column feeder's origin. The CI check of macro orientation covers it.
+
+Release 1.1 change
+------------------
+
+The slot field of ``ERROR_LOG`` and its ECO on the routed 1.0 top were
+reviewed the same way, from the requirements and the change's plan (the
+interface text, the RTL change in outline and the ECO plan). The reviewer
+found the RTL change sound in the cases worked through: the slot is taken from
+the same write address as the column, the queue head moves at the right edge
+at a block boundary, two blocks in one drain cycle are logged with the lower
+row's block, and a read returns one consistent snapshot. E1 to E10 are the
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A new flop on a leaf behind another clock gate than its RTL's would
+       load when it should hold: ``err_slot`` on a free leaf behind a gated
+       ``err_row`` would follow ``first_slot`` every cycle, and
+       ``mismatch_slot`` behind the log's gate would miss a clear in the
+       cycle of a mismatch.
+     - high
+     - The patched synthesis clocks every new register straight from
+       ``core_clk`` (its hold muxes are logic), and the logical change stops
+       if one is not. The ECO takes leaves of the ungated ``core_clk`` tree
+       only, which clocks every register of the collector and the
+       configuration block.
+     - equivalence of the ECO's netlist with the patched synthesis and RTL
+       (sign-off ``equiv`` and ``rtl``), and the bench runs on the netlist
+   * - E2
+     - The log is read, a mismatch of another slot arrives, and then the
+       clear drops it. A host that trusts the read recomputes one block and
+       keeps a wrong one.
+     - medium
+     - The interface says that a clear drops the mismatches since the read,
+       and that a host that clears only while ``STATUS`` reads 0 never meets
+       the case. The behaviour is that of 1.0.
+     - interface text only
+   * - E3
+     - Software cannot tell 1.1 from 1.0 by the register map: bits 11:9 read
+       0 in 1.0 and slot 0 reads 0 in 1.1.
+     - medium
+     - None in the RTL. ``ID`` names the design, not its release, and the
+       change was kept to the log's field. The integration notes say which
+       release a hand-off is.
+     - open
+   * - E4
+     - The logical change counts a register as changed only where its cone
+       reaches a new register. A change elsewhere (a new ``ID`` value, say)
+       would be missed.
+     - medium
+     - The rule is kept for this change, and its result is proved: a
+       missed register makes the ECO's netlist differ from the patched RTL.
+     - sign-off ``equiv`` and ``rtl`` on the ECO's netlist
+   * - E5
+     - 15 inverting stages join a top chain, which changes its length and
+       its parity from the insertion point on.
+     - medium
+     - The ECO logs the insertion point and the order. The chain table
+       gives the new length.
+     - the scan shift simulation through every chain of the ECO's netlist
+       in ``make signoff``
+   * - E6
+     - A faster clock to ``u_tile_3_1`` costs setup on the hops into it and
+       hold on the hops out of it, which are not touched nets.
+     - medium
+     - The leaf driver is a cell of the top (``clk_tile_3_1``), not of the
+       tile. The size change is kept only if flat timing at SS and FF holds
+       setup and hold at every edge of the tile, and the spread and the
+       glitch check improve or hold.
+     - the flat timing and glitch checks on the ECO's layout (runs/eco_1.rst)
+   * - E7
+     - Wrong RTL passes the planned bench cases: the slot always from tile
+       row 0, the slot loaded again by a later mismatch while the log is
+       valid, the slot taken from the queue head instead of the write
+       address.
+     - medium
+     - Bench cases for each: the recorded mismatch in the older block, a
+       second mismatch in another slot while the log is valid, and
+       injections at column 0 of one block and column 31 of the next with
+       different slots.
+     - bench run ``inject`` and the mutants of the patched RTL
+   * - E8
+     - "The block of the recorded slot" is not one block once the slot has
+       been filled again before the read.
+     - medium
+     - The interface says that the slot names a place in the result
+       buffers, and which compute of it is suspect.
+     - interface text only
+   * - E9
+     - The 1.0 mux behind the three rewired ``ring_rdata`` pins is left
+       without a load.
+     - low
+     - The ECO removes it back to the first cell with a load (nine gates and
+       three repair buffers) and names them in the frozen table.
+     - sign-off ``frozen`` and ``structure``
+   * - E10
+     - Fillers under the new cells leave the kept placement, and sites beside
+       them are left empty.
+     - low
+     - Only fillers are taken out, and what they covered beside a new cell
+       is filled again. The frozen check passes with them taken out.
+     - sign-off ``frozen``, ``placement``, ``routing`` and ``drc``

@@ -1089,6 +1089,66 @@ never end on a synchronizer's first stage. Each tile stitches its two chains
 by location, and the top joins them through the channels. At 100 MHz the
 longest chain takes about 110 us to load.
 
+Release 1.1: the slot in the error log
+--------------------------------------
+
+Release 1.1 adds the result slot of the logged block to ``ERROR_LOG`` (bits
+11:9, Khaki-MMA interface, Residue check and error log). The collector
+already writes each aligned column at address {slot, column}, so the slot of
+every checked word is the top of its tile row's write address. We register
+it beside the column, 3 bits a tile row, at the same edge as the mismatch
+flags. The log's priority loop takes the slot with the row and column of the
+lowest mismatching row, and a 3-bit ``err_slot`` register loads exactly when
+``err_row`` and ``err_col`` load. Every tile row carries its own block's
+slot, so when tile row 0 drains block n + 1 while tile row 3 still drains
+block n, each mismatch is logged with its own block. The configuration block
+reads the field into bits 11:9. That is 15 flops and a few gates of logic.
+
+The change is made as an ECO on the routed 1.0 top. The 1.0 RTL, scripts and
+database stay as they are, and the RTL, model and testbench changes are
+patches in ``eco/``, which the build applies to a copy of the tree. The tile
+is not touched.
+
+* The patched RTL is synthesized with the 1.0 script. Registers are paired
+  with the released netlist by name. The 15 new registers, and the three
+  ``ring_rdata`` bits whose next state now reads them, are the change. Their
+  cones are copied from the patched netlist down to registers, macros and
+  ports of the release, and a cone gate with the same function of the same
+  nets as a released gate reuses that gate. This gives 41 gates and 15 flops
+  (flow/eco/derive.py). The equivalence checks of the ECO's netlist with the
+  patched synthesis and RTL prove that nothing was missed.
+* The three ``ring_rdata`` flops keep their cells and take the new mux on
+  their D pins. The 1.0 mux behind them, nine gates and three repair buffers,
+  is left without a load and is removed. These are the only released cells
+  that go.
+* Each new cell stands on the free sites nearest the median of the released
+  cells that it connects to. It takes only the fillers there, and the sites
+  left over beside it are filled again. No released cell moves.
+* The new flops are scan flops (SDFH). Each takes its clock from the nearest
+  leaf of the ungated ``core_clk`` tree, which clocks every register of the
+  collector and the configuration block, and its scan enable from the nearest
+  scan flop. All 15 join chain 11 after ``u_unload.ul_reads_done``, the
+  released scan flop nearest to them, and the chain grows from 2,701 to
+  2,716 flops.
+* Slew, load and hold are repaired on the touched nets only. For the repair,
+  every released cell and every untouched net is marked dont_touch.
+* Only the nets whose pins changed lose their wires and are routed again.
+  The rest of the routing is kept.
+
+The same ECO changes the size of one clock driver. In the 1.0 layout
+``u_tile_3_1`` takes its clock about 19 ps after its neighbours at SS (551.1
+against 532.2 to 535.3 ps), which leaves 1.1 ps of the 20 ps spread limit.
+Its leaf driver ``clk_tile_3_1`` goes from BUFx12f to BUFx16f in place, and
+the widest spread falls to 14.2 ps at SS and 14.1 ps at FF. A BUFx24 there
+gave 19.0 and 17.8 ps, because its larger input load slows the node that
+drives it. The trials are in the ECO's run record (runs/eco_1.rst).
+
+The ECO has a sign-off configuration of its own. It has the locked top
+limits, a frozen table whose start is the routed 1.0 top (ports, pins, pin
+order, outline and placement kept, the removed mux named with its reason),
+and targets of at most twice the logical change in added cells and no cell
+moved.
+
 Verification
 ------------
 
