@@ -388,16 +388,28 @@ TOP_RUN ?=
 # Plain SDC files a mode and corner for both levels, with the mean clock
 # arrivals that the project's SDC takes from the layout resolved to numbers,
 # and a check that they time both layouts as the project's SDC does
-HANDOFF_SDC_RUN = HANDOFF_DIR=$(HANDOFF) openroad -no_init -threads 4 -no_splash -exit
+HANDOFF_SDC_RUN = HANDOFF_DIR=$(HANDOFF) TOP_DB=$(TOP_FINAL).def TOP_SPEF=$(TOP_FINAL).spef \
+	openroad -no_init -threads 4 -no_splash -exit
 
-# LEF and Liberty come from the released views.
-# $(call handoff_views,LEVEL,FINAL)
+# LEF and Liberty come from the released views, those of 1.1 for the top
+# under CHECK_LEVEL = eco.
+ifeq ($(CHECK_LEVEL),eco)
+HANDOFF_TOP_RELEASE := $(ECO_RELEASE_DIR)
+HANDOFF_TOP_VIEWS := $(ECO_RELEASE)
+HANDOFF_TOP_GDS := eco-gds
+else
+HANDOFF_TOP_RELEASE := $(RELEASE)
+HANDOFF_TOP_VIEWS := $(TOP_RELEASE)
+HANDOFF_TOP_GDS := top-gds
+endif
+
+# $(call handoff_views,LEVEL,FINAL,RELEASE)
 define handoff_views
 mkdir -p $(HANDOFF)/$(1)
 cp $(2).gds $(HANDOFF)/$(1)/$(1).gds
 cp $(2).v $(HANDOFF)/$(1)/$(1).v
 cp $(2).spef $(HANDOFF)/$(1)/$(1).spef
-cp $(RELEASE)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+cp $(3)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
 endef
 
 # $(call handoff_check,LEVEL,FINAL,RUN)
@@ -408,10 +420,10 @@ tclsh scripts/check_abstract.tcl $(1) $(HANDOFF)/$(1)/$(1).lef $(2).def $(HANDOF
 python3 scripts/handoff_manifest.py $(1) $(HANDOFF)/$(1) --database $(2).odb --gds-log $(dir $(2))gds.log --run "$(3)"
 endef
 
-handoff: tile-gds top-gds $(TILE_RELEASE) $(TOP_RELEASE)
+handoff: tile-gds $(HANDOFF_TOP_GDS) $(TILE_RELEASE) $(HANDOFF_TOP_VIEWS)
 	rm -rf $(HANDOFF)
-	$(call handoff_views,mma_tile,$(TILE_FINAL))
-	$(call handoff_views,khaki_mma,$(TOP_FINAL))
+	$(call handoff_views,mma_tile,$(TILE_FINAL),$(RELEASE))
+	$(call handoff_views,khaki_mma,$(TOP_FINAL),$(HANDOFF_TOP_RELEASE))
 	$(HANDOFF_SDC_RUN) scripts/handoff_sdc.tcl > $(HANDOFF)/handoff_sdc.log 2>&1
 	$(HANDOFF_SDC_RUN) scripts/check_handoff_sdc.tcl > $(HANDOFF)/handoff_sdc_check.txt 2>&1; \
 		status=$$?; tail -3 $(HANDOFF)/handoff_sdc_check.txt; exit $$status
