@@ -13,6 +13,23 @@ c9f33e9) built again and found equal. Other figures come from that run,
 unless they name another. The README gives the measured figures against the
 targets and states whether the block is signed off.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one register field and nothing at the block's edge.
+``ERROR_LOG`` (address 0x05) bits 11:9, which read 0 in release 1.0, give
+the result slot of the block whose mismatch the log recorded (Khaki-MMA
+interface, Residue check and error log). Software that reads the log of a
+1.1 block can therefore compute again the block of that slot. It learns the
+release from the hand-off it was built with, since ``ID`` is the same.
+
+The change is an ECO on the routed 1.0 top, and the tile is not touched. The
+1.1 abstract, ``views/1.1/khaki_mma.lef``, equals the 1.0 abstract but for
+its first line, so the outline, every pin's shape, layer and place, the
+supply pins and the obstructions are those given above. The 1.1 Liberty
+views are in ``views/1.1/``. Scan chain 11 holds 2,716 flops in 1.1, 15 more
+than in 1.0, and no longer inverts. Every other chain is unchanged.
+
 Outline
 -------
 
