@@ -50,3 +50,7 @@ top_r26,2026-12-25,top,final (own glitch and flat checks),9.3,,3.2,0,0,,"3 spaci
 top_r27,2026-12-25,top,final (own glitch and flat checks),1.2,,3.2,0,0,,"top_r26 with 5 spacings on M6: spread 17.7 ps SS, 15.1 ps FF; glitch 1 net at FF (0.243); not kept; setup and hold from the layout tool after the ECO"
 top_signoff_6,2026-12-25,both,sign-off (clean make signoff),21.3,0,3.1,0,0,7719.8,"commit d7c9ddb (layout of 8e3fab4): SIGNOFF PASS mma_tile (28) and khaki_mma (30); every own check passes, glitch included (worst 0.235 FF); adjacent-tile spread 18.9 ps SS, 17.7 ps FF; 2 h 50 min, 27.0 GB"
 release_1,2026-12-25,both,release (make signoff SIGNOFF_RELEASE=--release and make handoff),21.3,0,3.1,0,0,7719.8,"commit c9f33e9 (layout of 8e3fab4): SIGNOFF PASS mma_tile (29) and khaki_mma (31) under the release bars; every figure equal to top_signoff_6's record; every own check passes at SS and FF; hand-off SDC and abstracts pass; 2 h 35 min and 21 min, 27.1 GB"
+eco_t2,2026-12-25,top,ECO (own flat checks),,,,0,0,,"release 1.1 ECO on the routed 1.0 top, leaf driver of u_tile_3_1 kept at BUFx12f: spread 18.9 ps SS, 17.7 ps FF; 0 router markers; not kept"
+eco_t3,2026-12-25,top,ECO (own flat checks),,,,0,0,,"leaf driver of u_tile_3_1 BUFx16f: spread 14.2 ps SS, 14.1 ps FF; kept (flow/eco/settings.tcl)"
+eco_t4,2026-12-25,top,ECO (own flat checks),,,,0,0,,"leaf driver of u_tile_3_1 BUFx24: spread 19.0 ps SS, 17.8 ps FF (the south-west node slows); not kept"
+eco_1,2026-12-25,top,ECO (sign-off --only frozen slack electrical equiv rtl structure; own checks),21.5,0,3.1,0,0,,"commit f3b7abe: 66 cells added (limit 112), 12 removed (named), 1 resized, 0 moved; every own check passes at SS and FF; spread 14.2 / 14.1 ps; glitch 0.214 / 0.235 as in 1.0 (runs/eco_1.rst)"
