@@ -12,7 +12,14 @@ collector, a sequencer and a configuration ring node.
 The picture of release 1.0 (layout of commit 8e3fab4) is drawn by
 `flow/top/picture.tcl` from the routed top.
 
-**Status: release 1.0, signed off.** Release 1.0 is the layout of commit
+**Status: release 1.1 built, not yet signed off; release 1.0 signed off.**
+Release 1.1 adds the result slot of the logged block to `ERROR_LOG` (bits
+11:9), made as an ECO on the routed 1.0 top with the tile untouched (see
+Release 1.1 below). Its first whole `make signoff` run is recorded in
+`runs/`; until it passes and its release run is made, release 1.1 is not
+signed off.
+
+**Release 1.0, signed off.** Release 1.0 is the layout of commit
 8e3fab4, released in the views of commit d7c9ddb and recorded by the whole
 run top_signoff_6 (commit e6af5a1). Its release run release_1, `make signoff
 SIGNOFF_RELEASE=--release` and then `make handoff` on a clean checkout of
@@ -26,6 +33,47 @@ checks passing at SS and FF, and the hand-off's checks passing
 (`runs/release_1.rst`). The hand-off views are described in
 `doc/release.rst`, and their use by the NPU in `doc/integration.rst`. RTL
 freeze is at commit 9a72303.
+
+## Release 1.1
+
+The change is specified in the Khaki-MMA interface (Residue check and error
+log) and made as described in the Khaki-MMA design specification (Release
+1.1: the slot in the error log). The 1.0 RTL, testbench, model and scripts
+are as they were, so `make` still builds the 1.0 database, and `eco/` holds
+the RTL, model and testbench changes as patches, which `make eco-src`
+applies to a copy under `build/eco/src`. `make eco` synthesizes the patched
+RTL, derives the logical change against the routed 1.0 top
+(`flow/eco/derive.py`: 15 flops and 41 gates), and runs the ECO stage
+(`flow/eco/eco.tcl`) on that database, then its final database, GDS and
+views. The stage also takes the leaf clock driver of `u_tile_3_1` one size
+up, which narrows the widest adjacent-tile spread from 18.9 to 14.2 ps at SS.
+
+![The new registers in the collector](doc/images/khaki_mma_eco_routed.png)
+
+The picture, drawn by `flow/eco/picture.tcl` from the ECO's routed top
+(commit f3b7abe), lights the 15 new flops among the collector's cells.
+
+Figures of the ECO's development build (run eco_1 on commit f3b7abe,
+`runs/eco_1.rst`), from sign-off's frozen, slack, electrical, equiv, rtl and
+structure checks and every one of the project's own checks:
+
+| target | limit | 1.0 | 1.1 ECO |
+|---|---|---|---|
+| cells added, as the frozen check counts them | 112, twice the logical change of 56 | | 66 |
+| released cells moved | 0 | | 0 (12 removed, all named: the dead 1.0 read mux) |
+| ports, pins, pin order, outline, placement | unchanged | | unchanged |
+| setup, func, SS / hold, func, FF | 0 ps | +21.3 / +3.1 ps | +21.5 / +3.1 ps |
+| clock arrival spread, adjacent tiles, SS / FF | 20 ps | 18.9 / 17.7 ps | 14.2 / 14.1 ps |
+| coupled glitch at clock and reset pins, SS / FF | 0.24 of the supply | 0.214 / 0.235 | 0.214 / 0.235 |
+| insertion delay, SS / FF | 595 ps | 562.7 / 393.2 ps | 558.7 / 390.6 ps |
+| clock skew over all flops, SS / FF | 100 ps | 78.4 / 72.7 ps | 74.4 / 70.1 ps |
+| mutants caught, all / control (patched RTL) | 85% / 70% | 90.0% / 90.0% | 90% / 90% |
+
+The pins and outline of the 1.1 abstract (`views/1.1/khaki_mma.lef`) are
+those of 1.0. `make signoff` now builds the tile, the 1.0 top and the ECO,
+signs off the tile and the ECO'd top, and runs the project's own checks on
+the ECO's layout. `make signoff-1.0` keeps the 1.0 top's own sign-off, and
+`make handoff CHECK_LEVEL=1.0` its hand-off.
 
 ## Targets and results
 
@@ -105,23 +153,27 @@ The test command, run by CI on a clean checkout, is
 
     .ci/run
 
-On commit 78f1aeb it passed in 19 minutes (1,136 s), as it did on c9f33e9
-(1,239 s) and ad4223c (1,253 s). One earlier try on ad4223c failed in its tile
+On commit ab42f24 it passed in 17 minutes (1,042 s), checking the function
+of the release 1.1 top (the patched design) in place of 1.0's, and on commit
+78f1aeb in 19 minutes (1,136 s). One earlier try on ad4223c failed in its tile
 function step: the sign-off command read one bench run (`startup`) as giving
 no verdict, though its log ends with `BENCH PASS`, and its mutant step stopped
 on a missing proof file of its own (FileNotFoundError). The failure did not
-come back, and its cause is not known. The test runs the sign-off command's
-lock, design, bench, coverage and mutant checks at both levels, synthesis and
+come back, and its cause is not known. The test applies the patches of `eco/`, then runs the sign-off command's
+lock, design, bench, coverage and mutant checks on the tile and on the
+release 1.1 top, synthesis and
 the flow through placement of the tile with an equivalence proof of the placed
 netlist, early sign-off at both levels, the top through placement, and the
 project's floorplan check.
 
 `make tile` and `make top` build the levels stage by stage into `build/`,
-and a stage reruns only when the content of its inputs changes. `make
-signoff` runs the sign-off command on the tile and then the top, and the
-project's own checks (`make signoff SIGNOFF_RELEASE=--release` applies the
-release bars); `make handoff` builds the GDS, LEF, Liberty, netlist, SPEF
-and SDC of each level for chip integration.
+and a stage reruns only when the content of its inputs changes. `make eco`
+builds release 1.1 from the routed 1.0 top. `make signoff` runs the sign-off
+command on the tile and then on the release 1.1 top, and the project's own
+checks (`make signoff SIGNOFF_RELEASE=--release` applies the release bars);
+`make handoff` builds the GDS, LEF, Liberty, netlist, SPEF and SDC of each
+level for chip integration. `make signoff-1.0` and `make handoff
+CHECK_LEVEL=1.0` do the same for release 1.0.
 
 The project needs these installed tools: the machine's `signoff` command,
 which is the project's sign-off; synthesis, layout, simulation and
@@ -137,9 +189,11 @@ crossing check, KLayout for the GDS merge, Verilator, and Python 3.
 | `tb/` | top-level testbench, unit benches, behavioural models of the kit's SRAMs and clock gate |
 | `model/` | bit-exact reference model and the writer of `tests/cases/` |
 | `constraints/` | SDC of each level, by mode |
-| `flow/` | layout stages of the tile and the top |
+| `flow/` | layout stages of the tile and the top, and the release 1.1 ECO (`flow/eco/`) |
 | `tools/` | the tool layer: make include, synthesis script, versions |
-| `signoff/`, `designs/` | sign-off configuration and design descriptions |
+| `signoff/`, `designs/` | sign-off configuration and design descriptions, release 1.1's (`*_eco.*`) beside 1.0's |
+| `eco/` | the release 1.1 changes of RTL, model and testbench, as patches on 1.0 |
+| `views/` | released LEF and Liberty of 1.0, and of the 1.1 top in `views/1.1/` |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | records of the runs that decided something |
