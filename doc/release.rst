@@ -240,3 +240,37 @@ None blocks the release. What the release leaves open, each with its figure:
   (a bench run that ends with BENCH PASS read as giving no verdict, and a
   missing proof file of the mutant step); the same commit then passed, and
   the cause is not known.
+
+Release 1.1
+-----------
+
+Release 1.1 is the 1.0 block with one register field more: ``ERROR_LOG``
+bits 11:9 give the result slot of the block whose mismatch the log recorded
+(Khaki-MMA interface, Residue check and error log). It is made as an ECO on
+the routed 1.0 top (Khaki-MMA design specification, Release 1.1: the slot in
+the error log). The tile, the ports, the pins and the outline are those of
+1.0, and the 1.1 abstract equals 1.0's but for its first line.
+
+**Release 1.1 is not yet released.** Its views are committed in
+``views/1.1/``, and the ECO's development build passes sign-off's frozen,
+slack, electrical and equivalence checks and every one of the project's own
+checks (``runs/eco_1.rst``). Its whole ``make signoff`` and its release run,
+``make signoff SIGNOFF_RELEASE=--release`` and then ``make handoff``, are
+recorded in ``runs/`` when made.
+
+=================================  ==================================================
+changed from 1.0                   files
+=================================  ==================================================
+RTL, model, testbench, cases       ``eco/*.patch``, applied by ``make eco-src`` to a
+                                   copy under ``build/eco/src``
+logical change and ECO stage       ``flow/eco/derive.py``, ``flow/eco/eco.tcl``,
+                                   ``flow/eco/settings.tcl``
+sign-off                           ``signoff/khaki_mma_eco.toml``,
+                                   ``designs/khaki_mma_eco.json``
+views of the top                   ``views/1.1/khaki_mma.lef``,
+                                   ``views/1.1/khaki_mma_{ss,tt,ff}.lib``
+=================================  ==================================================
+
+From this release on, ``make signoff`` and ``make handoff`` build and hand
+off the 1.1 top. Release 1.0's own sign-off and hand-off are ``make
+signoff-1.0`` and ``make handoff CHECK_LEVEL=1.0``.
