@@ -157,7 +157,8 @@ tile-early: $(TILE_BUILD)/4_place.odb
 # written again after a new commit of the inputs even where the layout stays.
 RELEASE := build/release
 RELEASE_COMMIT := $(RELEASE)/.layout_commit
-LAYOUT_INPUTS := rtl constraints flow tools
+# The ECO's own scripts are no input of the 1.0 layout.
+LAYOUT_INPUTS := rtl constraints flow tools ':(exclude)flow/eco'
 TILE_RELEASE := $(RELEASE)/mma_tile.lef $(foreach corner,$(TILE_CORNERS),$(RELEASE)/mma_tile_$(corner).lib)
 TOP_RELEASE := $(RELEASE)/khaki_mma.lef $(foreach corner,$(TOP_CORNERS),$(RELEASE)/khaki_mma_$(corner).lib)
 
