@@ -1143,6 +1143,14 @@ the widest spread falls to 14.2 ps at SS and 14.1 ps at FF. A BUFx24 there
 gave 19.0 and 17.8 ps, because its larger input load slows the node that
 drives it. The trials are in the ECO's run record (runs/eco_1.rst).
 
+The patched testbench compares every field of every ``ERROR_LOG`` read with
+the patched model. The ``inject`` run gives each of slots 0 to 7 a log of its
+own, runs a block at the start gap behind another so that mismatches of
+both are checked in one cycle (row 2 of the later block and row 13 of the
+earlier one, and a second pair one cycle apart), and sends a clear that takes
+effect in the cycle of a mismatch. Six wrong versions of the slot logic each
+fail that run (runs/eco_1.rst).
+
 The ECO has a sign-off configuration of its own. It has the locked top
 limits, a frozen table whose start is the routed 1.0 top (ports, pins, pin
 order, outline and placement kept, the removed mux named with its reason),

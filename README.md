@@ -153,18 +153,18 @@ The test command, run by CI on a clean checkout, is
 
     .ci/run
 
-On commit ab42f24 it passed in 17 minutes (1,042 s), checking the function
-of the release 1.1 top (the patched design) in place of 1.0's, and on commit
+On commit ab42f24 it passed in 17 minutes (1,042 s), checking the function of
+the release 1.1 top (the patched design) in place of 1.0's, and on commit
 78f1aeb in 19 minutes (1,136 s). One earlier try on ad4223c failed in its tile
 function step: the sign-off command read one bench run (`startup`) as giving
 no verdict, though its log ends with `BENCH PASS`, and its mutant step stopped
 on a missing proof file of its own (FileNotFoundError). The failure did not
-come back, and its cause is not known. The test applies the patches of `eco/`, then runs the sign-off command's
-lock, design, bench, coverage and mutant checks on the tile and on the
-release 1.1 top, synthesis and
-the flow through placement of the tile with an equivalence proof of the placed
-netlist, early sign-off at both levels, the top through placement, and the
-project's floorplan check.
+come back, and its cause is not known. The test applies the patches of `eco/`,
+then runs the sign-off command's lock, design, bench, coverage and mutant
+checks on the tile and on the release 1.1 top, synthesis and the flow through
+placement of the tile with an equivalence proof of the placed netlist, early
+sign-off at both levels, the top through placement, and the project's
+floorplan check.
 
 `make tile` and `make top` build the levels stage by stage into `build/`,
 and a stage reruns only when the content of its inputs changes. `make eco`
