@@ -15,6 +15,22 @@ khaki_mma,setup_slack_ns,0.021295
 khaki_mma,synth_cells,33171
 khaki_mma,timed_endpoints,56076
 khaki_mma,wire_length_um,742938
+khaki_mma_eco,bench_macs_peak,512
+khaki_mma_eco,bench_macs_per_cycle,495.5
+khaki_mma_eco,cell_area_um2,7728.7
+khaki_mma_eco,core_area_um2,267168
+khaki_mma_eco,die_area_um2,269414
+khaki_mma_eco,excepted_endpoints,652
+khaki_mma_eco,exceptions,8
+khaki_mma_eco,hold_slack_ns,0.00313
+khaki_mma_eco,mac_utilization,0.967773
+khaki_mma_eco,max_delays_ns,1
+khaki_mma_eco,period_ns,1
+khaki_mma_eco,power_mw,248.662
+khaki_mma_eco,setup_slack_ns,0.02148
+khaki_mma_eco,synth_cells,33249
+khaki_mma_eco,timed_endpoints,56136
+khaki_mma_eco,wire_length_um,745230
 mma_tile,bench_macs_peak,512
 mma_tile,bench_macs_per_cycle,495.5
 mma_tile,cell_area_um2,4330.46
