@@ -54,3 +54,4 @@ eco_t2,2026-12-25,top,ECO (own flat checks),,,,0,0,,"release 1.1 ECO on the rout
 eco_t3,2026-12-25,top,ECO (own flat checks),,,,0,0,,"leaf driver of u_tile_3_1 BUFx16f: spread 14.2 ps SS, 14.1 ps FF; kept (flow/eco/settings.tcl)"
 eco_t4,2026-12-25,top,ECO (own flat checks),,,,0,0,,"leaf driver of u_tile_3_1 BUFx24: spread 19.0 ps SS, 17.8 ps FF (the south-west node slows); not kept"
 eco_1,2026-12-25,top,ECO (sign-off --only frozen slack electrical equiv rtl structure; own checks),21.5,0,3.1,0,0,,"commit f3b7abe: 66 cells added (limit 112), 12 removed (named), 1 resized, 0 moved; every own check passes at SS and FF; spread 14.2 / 14.1 ps; glitch 0.214 / 0.235 as in 1.0 (runs/eco_1.rst)"
+eco_signoff_1,2026-12-25,both,sign-off (clean make signoff),21.5,0,3.1,0,0,7728.7,"commit 6173fbf: SIGNOFF PASS mma_tile (28) and khaki_mma_eco (31); frozen passes, 66 cells added, 0 moved; every own check passes at SS and FF (the last seven in a second make after a shell restart); spread 14.2 / 14.1 ps; glitch 0.214 / 0.235; 1 h 31 min to the end of both sign-offs, 28.8 GB"
