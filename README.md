@@ -12,12 +12,20 @@ collector, a sequencer and a configuration ring node.
 The picture of release 1.0 (layout of commit 8e3fab4) is drawn by
 `flow/top/picture.tcl` from the routed top.
 
-**Status: release 1.1 built, not yet signed off; release 1.0 signed off.**
-Release 1.1 adds the result slot of the logged block to `ERROR_LOG` (bits
-11:9), made as an ECO on the routed 1.0 top with the tile untouched (see
-Release 1.1 below). Its first whole `make signoff` run is recorded in
-`runs/`; until it passes and its release run is made, release 1.1 is not
-signed off.
+**Status: release 1.1 signed off by its whole run, its release run to
+come; release 1.0 signed off.** Release 1.1 adds the result slot of the
+logged block to `ERROR_LOG` (bits 11:9), made as an ECO on the routed 1.0 top
+with the tile untouched (see Release 1.1 below). Its whole run
+eco_signoff_1, `make signoff` on a clean checkout of commit 6173fbf, gave
+
+    SIGNOFF PASS mma_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+    SIGNOFF PASS khaki_mma_eco: 31 passed; not applicable: antenna, faults, record
+
+with the frozen table and the ECO's goals passing and every one of the
+project's own checks passing at SS and FF (`runs/eco_signoff_1.rst`; seven
+of the checks ran in a second make on the same build). Release 1.1 is
+released once its release run, `make signoff SIGNOFF_RELEASE=--release` and
+`make handoff`, passes and is recorded.
 
 **Release 1.0, signed off.** Release 1.0 is the layout of commit
 8e3fab4, released in the views of commit d7c9ddb and recorded by the whole
@@ -53,9 +61,9 @@ up, which narrows the widest adjacent-tile spread from 18.9 to 14.2 ps at SS.
 The picture, drawn by `flow/eco/picture.tcl` from the ECO's routed top
 (commit f3b7abe), lights the 15 new flops among the collector's cells.
 
-Figures of the ECO's development build (run eco_1 on commit f3b7abe,
-`runs/eco_1.rst`), from sign-off's frozen, slack, electrical, equiv, rtl and
-structure checks and every one of the project's own checks:
+Figures of the whole run eco_signoff_1 (commit 6173fbf), which equal those
+of the development build eco_1 (`runs/eco_1.rst`); the 1.0 column is
+top_signoff_6:
 
 | target | limit | 1.0 | 1.1 ECO |
 |---|---|---|---|
@@ -67,7 +75,11 @@ structure checks and every one of the project's own checks:
 | coupled glitch at clock and reset pins, SS / FF | 0.24 of the supply | 0.214 / 0.235 | 0.214 / 0.235 |
 | insertion delay, SS / FF | 595 ps | 562.7 / 393.2 ps | 558.7 / 390.6 ps |
 | clock skew over all flops, SS / FF | 100 ps | 78.4 / 72.7 ps | 74.4 / 70.1 ps |
-| mutants caught, all / control (patched RTL) | 85% / 70% | 90.0% / 90.0% | 90% / 90% |
+| mutants caught, all / control (patched RTL) | 85% / 70% | 90.0% / 90.0% | 90.0% / 90.0% |
+| bench on RTL and netlist, coverage of lines / branches | pass, 90% / 90% | pass | pass; 99.4% / 99.0% |
+| equivalence of the routed netlist with the patched synthesis and RTL | pass | | pass |
+| static IR drop, VDD / VSS | 1.5% | 1.06% / 0.82% | 1.06% / 0.82% |
+| power, workload at TT | | 248.6 mW | 248.7 mW |
 
 The pins and outline of the 1.1 abstract (`views/1.1/khaki_mma.lef`) are
 those of 1.0. `make signoff` now builds the tile, the 1.0 top and the ECO,
