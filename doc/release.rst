@@ -251,12 +251,17 @@ the routed 1.0 top (Khaki-MMA design specification, Release 1.1: the slot in
 the error log). The tile, the ports, the pins and the outline are those of
 1.0, and the 1.1 abstract equals 1.0's but for its first line.
 
-**Release 1.1 is not yet released.** Its views are committed in
-``views/1.1/``, and the ECO's development build passes sign-off's frozen,
-slack, electrical and equivalence checks and every one of the project's own
-checks (``runs/eco_1.rst``). Its whole ``make signoff`` and its release run,
-``make signoff SIGNOFF_RELEASE=--release`` and then ``make handoff``, are
-recorded in ``runs/`` when made.
+**Release 1.1 is signed off by its whole run, and not yet released.** The
+whole run eco_signoff_1, ``make signoff`` on a clean checkout of commit
+6173fbf, gave::
+
+   SIGNOFF PASS mma_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS khaki_mma_eco: 31 passed; not applicable: antenna, faults, record
+
+with every one of the project's own checks passing at SS and FF on the
+ECO's layout (``runs/eco_signoff_1.rst``). Its views are committed in
+``views/1.1/``. The release run, ``make signoff SIGNOFF_RELEASE=--release``
+and then ``make handoff``, is recorded in ``runs/`` when made.
 
 =================================  ==================================================
 changed from 1.0                   files
