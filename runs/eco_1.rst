@@ -18,20 +18,20 @@ next state reads them (``u_config.ring_rdata[9]`` to ``[11]``). The 96 gates
 of their cones come down to 41 new ones, since 55 have a released gate of the
 same function on the same nets (mostly the inverters after the flops' QN).
 
-================================  =====  ================================================
-item                              count  cells
-================================  =====  ================================================
-new flops                         15     SDFHx1, on 4 leaves of the ungated tree
-new gates                         41     AO/OA muxes of the read path, inverters, decode
-repair buffers on touched nets    10     BUFx2 along the 300 um from the collector to the
-                                         configuration block (4 new gates were resized)
-hold buffers                      0      no touched end under 8 ps at placement
-removed                           12     the 1.0 read mux of bits 11:9 (nine gates in
-                                         ``u_config`` and three of its repair buffers)
-resized                           1      ``clk_tile_3_1``, BUFx12f to BUFx16f
-fillers taken out / put back      364 / 78
-nets routed again                 156    of 59,554 (sign-off counts 176 rerouted)
-================================  =====  ================================================
+================================  =========  ================================================
+item                              count      cells
+================================  =========  ================================================
+new flops                         15         SDFHx1, on 4 leaves of the ungated tree
+new gates                         41         AO/OA muxes of the read path, inverters, decode
+repair buffers on touched nets    10         BUFx2 along the 300 um from the collector to the
+                                             configuration block (4 new gates were resized)
+hold buffers                      0          no touched end under 8 ps at placement
+removed                           12         the 1.0 read mux of bits 11:9 (nine gates in
+                                             ``u_config`` and three of its repair buffers)
+resized                           1          ``clk_tile_3_1``, BUFx12f to BUFx16f
+fillers taken out / put back      364 / 7    8
+nets routed again                 156        of 59,554 (sign-off counts 176 rerouted)
+================================  =========  ================================================
 
 Sign-off's frozen check reads 66 cells added (limit 112, twice the logical
 change), 12 removed (the named mux), 1 resized and 0 moved, with ports,
