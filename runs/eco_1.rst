@@ -6,8 +6,9 @@ The ECO adds the result slot to ``ERROR_LOG`` on the routed and ECO'd 1.0 top
 ``flow/eco/eco.tcl`` on the logical change of ``flow/eco/derive.py``. The
 tile is not touched. The figures below come from the development build of
 commit f3b7abe, in which the 1.0 top and tile were those of the release run
-release_1, and from sign-off runs with ``--only`` on it. The whole run that
-signs the ECO off is recorded on its own.
+release_1, and from sign-off runs with ``--only`` on it. The whole run
+eco_signoff_1 (runs/eco_signoff_1.rst) built the same layout from a clean
+checkout and signed it off.
 
 Logical change
 --------------
