@@ -22,8 +22,10 @@ eco_signoff_1, `make signoff` on a clean checkout of commit 6173fbf, gave
     SIGNOFF PASS khaki_mma_eco: 31 passed; not applicable: antenna, faults, record
 
 with the frozen table and the ECO's goals passing and every one of the
-project's own checks passing at SS and FF (`runs/eco_signoff_1.rst`; seven
-of the checks ran in a second make on the same build). Release 1.1 is
+project's own checks passing at SS and FF (`runs/eco_signoff_1.rst`, with
+the flat timing of each instance and adjacent pair in
+`runs/eco_signoff_1_tables.rst`; seven of the checks ran in a second make on
+the same build). Release 1.1 is
 released once its release run, `make signoff SIGNOFF_RELEASE=--release` and
 `make handoff`, passes and is recorded.
 
