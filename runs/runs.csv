@@ -55,3 +55,4 @@ eco_t3,2026-12-25,top,ECO (own flat checks),,,,0,0,,"leaf driver of u_tile_3_1 B
 eco_t4,2026-12-25,top,ECO (own flat checks),,,,0,0,,"leaf driver of u_tile_3_1 BUFx24: spread 19.0 ps SS, 17.8 ps FF (the south-west node slows); not kept"
 eco_1,2026-12-25,top,ECO (sign-off --only frozen slack electrical equiv rtl structure; own checks),21.5,0,3.1,0,0,,"commit f3b7abe: 66 cells added (limit 112), 12 removed (named), 1 resized, 0 moved; every own check passes at SS and FF; spread 14.2 / 14.1 ps; glitch 0.214 / 0.235 as in 1.0 (runs/eco_1.rst)"
 eco_signoff_1,2026-12-25,both,sign-off (clean make signoff),21.5,0,3.1,0,0,7728.7,"commit 6173fbf: SIGNOFF PASS mma_tile (28) and khaki_mma_eco (31); frozen passes, 66 cells added, 0 moved; every own check passes at SS and FF (the last seven in a second make after a shell restart); spread 14.2 / 14.1 ps; glitch 0.214 / 0.235; 1 h 31 min to the end of both sign-offs, 28.8 GB"
+release_1_1,2026-12-26,both,release (make signoff SIGNOFF_RELEASE=--release and make handoff),21.5,0,3.1,0,0,7728.7,"commit 7faf668 (layout of 6173fbf): SIGNOFF PASS mma_tile (29) and khaki_mma_eco (32) under the release bars; every figure equal to eco_signoff_1's record; every own check passes at SS and FF; hand-off SDC and abstracts pass; 2 h 24 min and 19 min, 29.9 GB"
