@@ -251,17 +251,20 @@ the routed 1.0 top (Khaki-MMA design specification, Release 1.1: the slot in
 the error log). The tile, the ports, the pins and the outline are those of
 1.0, and the 1.1 abstract equals 1.0's but for its first line.
 
-**Release 1.1 is signed off by its whole run, and not yet released.** The
-whole run eco_signoff_1, ``make signoff`` on a clean checkout of commit
-6173fbf, gave::
+**Release 1.1 is signed off.** The release run release_1_1, ``make signoff
+SIGNOFF_RELEASE=--release`` and then ``make handoff`` on a clean checkout of
+commit 7faf668, gave under the release bars::
 
-   SIGNOFF PASS mma_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
-   SIGNOFF PASS khaki_mma_eco: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS mma_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS khaki_mma_eco: 32 passed; not applicable: antenna, faults
 
-with every one of the project's own checks passing at SS and FF on the
-ECO's layout (``runs/eco_signoff_1.rst``). Its views are committed in
-``views/1.1/``. The release run, ``make signoff SIGNOFF_RELEASE=--release``
-and then ``make handoff``, is recorded in ``runs/`` when made.
+Its record check found every figure equal to the one that the whole run
+eco_signoff_1 (commit 6173fbf) recorded, every one of the project's own
+checks passed at SS and FF on the ECO's layout, and the hand-off's checks of
+the SDC and of both abstracts passed. The run record is
+``runs/release_1_1.rst``, with the hand-off manifest of each level. The
+views are committed in ``views/1.1/``, and ``make handoff`` gathers the top's
+GDS, netlist, SPEF and SDC with them.
 
 =================================  ==================================================
 changed from 1.0                   files

@@ -12,22 +12,23 @@ collector, a sequencer and a configuration ring node.
 The picture of release 1.0 (layout of commit 8e3fab4) is drawn by
 `flow/top/picture.tcl` from the routed top.
 
-**Status: release 1.1 signed off by its whole run, its release run to
-come; release 1.0 signed off.** Release 1.1 adds the result slot of the
-logged block to `ERROR_LOG` (bits 11:9), made as an ECO on the routed 1.0 top
-with the tile untouched (see Release 1.1 below). Its whole run
-eco_signoff_1, `make signoff` on a clean checkout of commit 6173fbf, gave
+**Status: release 1.1, signed off; release 1.0 signed off before it.**
+Release 1.1 adds the result slot of the logged block to `ERROR_LOG` (bits
+11:9), made as an ECO on the routed 1.0 top with the tile untouched (see
+Release 1.1 below). Its release run release_1_1, `make signoff
+SIGNOFF_RELEASE=--release` and then `make handoff` on a clean checkout of
+commit 7faf668, gave under the release bars
 
-    SIGNOFF PASS mma_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
-    SIGNOFF PASS khaki_mma_eco: 31 passed; not applicable: antenna, faults, record
+    SIGNOFF PASS mma_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS khaki_mma_eco: 32 passed; not applicable: antenna, faults
 
-with the frozen table and the ECO's goals passing and every one of the
-project's own checks passing at SS and FF (`runs/eco_signoff_1.rst`, with
-the flat timing of each instance and adjacent pair in
-`runs/eco_signoff_1_tables.rst`; seven of the checks ran in a second make on
-the same build). Release 1.1 is
-released once its release run, `make signoff SIGNOFF_RELEASE=--release` and
-`make handoff`, passes and is recorded.
+with every figure equal to the one recorded by the whole run eco_signoff_1
+(commit 6173fbf), the frozen table and the ECO's goals passing, every one of
+the project's own checks passing at SS and FF, and the hand-off's checks
+passing (`runs/release_1_1.rst`, with the manifests). The whole run is
+recorded in `runs/eco_signoff_1.rst`, with the flat timing of each instance
+and adjacent pair in `runs/eco_signoff_1_tables.rst`; seven of its own
+checks ran in a second make on the same build.
 
 **Release 1.0, signed off.** Release 1.0 is the layout of commit
 8e3fab4, released in the views of commit d7c9ddb and recorded by the whole
