@@ -427,8 +427,10 @@ findings.
        keeps a wrong one.
      - medium
      - The interface says that a clear drops the mismatches since the read,
-       and that a host that clears only while ``STATUS`` reads 0 never meets
-       the case. The behaviour is that of 1.0.
+       and that a block's mismatches are in the log before the first beat of
+       its unload. A host that reads the log after that beat and clears only
+       when every compute that it has sent has been unloaded never meets the
+       case. The behaviour is that of 1.0.
      - interface text only
    * - E3
      - Software cannot tell 1.1 from 1.0 by the register map: bits 11:9 read

@@ -370,10 +370,10 @@ At power-up the NPU starts both clocks, holds ``scan_enable`` low and
 ``ring_node_id`` at its value, and asserts both resets in either order. Each
 is held for at least its minimum length and may be released in either order.
 The block accepts its first command within 8 ``core_clk`` cycles after the
-core reset ends. The ring node ignores ring bytes until the third ``ring_clk``
-cycle after ``ring_rst_n`` rises, and answers every request with an error
-until it has seen the core out of reset, which takes at most 4 ring cycles
-after both resets have ended.
+core reset ends. The ring node drops a packet that begins before the third
+``ring_clk`` edge after ``ring_rst_n`` rises, may drop one that begins at the
+third, and answers every request with an error until it has seen the core out
+of reset, which takes at most 4 ring cycles after both resets have ended.
 
 No port accepts a transfer while the logic behind it is in reset, and
 ``cmd_ready``, ``load_ready``, ``unload_valid``, ``irq_fault`` and
@@ -394,11 +394,11 @@ The ring master must keep these rules:
   packet only after the answer to its previous request has come back, or the
   request itself for a node number that no node has.
 * At least one idle cycle separates two packets.
-* An answer comes back within 40 ring cycles, except that of a write to
-  ``BYPASS_LO`` or ``BYPASS_HI``. That write is held until the blocks already
-  started have left the array, about 350 ``core_clk`` cycles at K = 256, and
-  its answer can take about 110 ring cycles. The master waits for it like any
-  other.
+* The last byte of an answer leaves the node within 40 ring cycles of the
+  last byte of its request, except for a write to ``BYPASS_LO`` or
+  ``BYPASS_HI``. That write is held until the blocks already started have
+  left the array, about 350 ``core_clk`` cycles at K = 256, and its answer
+  can take about 110 ring cycles. The master waits for it like any other.
 * A request cut short by an idle cycle is dropped without an answer, so the
   master needs a time-out longer than those bounds.
 * During a core reset each request gets an error answer, and so does each

@@ -15,6 +15,10 @@ Ports
 Every port is on ``core_clk`` unless the table says otherwise. Every valid/ready
 port transfers on a rising edge where both are high. Every output is driven
 from a register, and no ready depends on the valid or data of its own port.
+Once ``unload_valid`` is high, it stays high and ``unload_data`` and
+``unload_last`` stay unchanged until the beat is taken, unless a core reset
+begins. A host may lower ``cmd_valid`` or ``load_valid``, or change their
+data, before the transfer.
 
 ==================  =====  =====  ==============================================
 port                dir    width  meaning
@@ -58,6 +62,7 @@ Load (opcode 1)
 
 A load opens up to two transfers on the load port, one into an activation
 buffer and one into a weight buffer. A transfer with zero beats is empty.
+An empty transfer changes no buffer state, whatever its done bit.
 
 =======  ==============  =========================================================
 bits     field           meaning
@@ -145,17 +150,43 @@ slot states:
   passed.
 * An unload starts when its slot is full.
 
-Each queue holds four commands. A command waits in an input stage of three
-entries until its queue has room, and holds back the commands behind it. In
-steady state the port takes one command every two cycles. The host must therefore keep this order on the command
-port: the loads that fill a compute's buffers come before it, and the unload of
-a slot comes after the compute that fills it and before any compute that uses
-the slot again. A compute may use a buffer that the previous compute still
-reads, if that compute leaves it loaded.
+Each queue holds four commands. A command leaves its queue when it starts,
+and a load with both transfers empty leaves it on reaching its head. A command
+waits in an input stage of three entries until its queue has room, and holds
+back the commands behind it. In steady state the port takes one command every
+two cycles.
+
+A command that waits for a later one can therefore stop the engine for good.
+The host must keep this order on the command port, so that every command
+waits only for earlier ones:
+
+* The loads that fill a compute's buffers come before it.
+* A load into a buffer that earlier commands leave loaded or in use comes
+  after the compute that frees it.
+* The unload of a slot comes after the compute that fills it and before any
+  compute that uses the slot again.
+
+A compute may use a buffer that the previous compute still reads, if that
+compute leaves it loaded.
+
+For example, take a load of activation buffer 0 and weight buffer 0 with done
+set, then a second load of activation buffer 0 and a load of activation
+buffer 1, then a compute on buffer 1 and a compute on buffer 0 with
+``act_release``. The second load waits for the compute on buffer 0, the load
+of buffer 1 waits behind it, and the compute on buffer 1, which is ahead in
+the compute queue, waits for that load. With the second load sent after the
+compute on buffer 0, every command completes. In the same way, five loads that
+wait for computes sent after them fill the load queue and the head of the
+input stage, and those computes are never taken.
 
 When both are ready in the same cycle, a result-buffer write of the drain wins
 over an unload read of the same buffer, so the drain never stalls and the
 unload waits.
+
+The array and the drain have fixed latencies. A compute that is taken with no
+command waiting ahead of it, its buffers and slot ready, the array idle and no
+bypass-map write waiting starts a fixed number of cycles later, and each
+result reaches the error log a fixed number of cycles after its PE completes.
 
 Start gap
 ~~~~~~~~~
@@ -181,7 +212,9 @@ sends:
    the fourth quarter only.
 3. Computes in block order, each after the load of its activation block, with
    ``act_release`` set, and ``wgt_release`` set on the fourth use of a weight
-   block.
+   block. The load of block n (n from 2) comes after the compute of block
+   n - 2, which frees its activation buffer and, for blocks 5 and 9, its
+   weight buffer.
 4. The unload of each slot after its compute.
 
 In this schedule the activation buffers set the rate: the idle activation
@@ -222,16 +255,23 @@ does not say which block a counted mismatch came from.
 The slot names a place in the result buffers, not a compute. A later compute
 can fill the same slot again before the host reads the log, and a clear also
 drops every mismatch that arrived between the host's read and the clear. With
-a count of 0 the recorded slot's first compute since the last clear (or since
-reset) is the one to compute again. With a count above 0, every block that
-drained since the last clear is suspect. A host that reuses a slot only after
-reading the log, and that clears only while ``STATUS`` reads 0, never meets
-either case. While the log is not valid, and after reset, row, column and slot
-read 0.
+a count of 0 the block to compute again is one that drained into the recorded
+slot since the last clear (or since reset), and the log does not say which if
+the slot was filled more than once since then. With a count above 0, every
+block that drained since the last clear is suspect. While the log is not
+valid, and after reset, row, column and slot read 0.
+
+A block's mismatches are in the log before the first beat of its unload. A
+host that reads the log after the first beat of each unload and before it
+sends another compute into that slot, and that clears only after such a read
+and when every compute that it has sent has been unloaded, never meets either
+case. ``STATUS`` reading 0 is not enough for a clear, because a compute that
+waits for its buffers is in neither the array nor the drain.
 
 The slot field is new in release 1.1. In release 1.0 bits 11:9 read 0.
 
-``irq_fault`` is high while the log is valid and ``CONTROL.irq_enable`` is set.
+``irq_fault`` is high while the log is valid and ``CONTROL.irq_enable`` is
+set, one ``core_clk`` cycle behind both.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -242,8 +282,10 @@ completes, once. A tile keeps one pending injection, so a second arm for the
 same tile before the first has flipped replaces it; arms in different tiles
 are independent. The logical column is mapped to a physical one through the
 bypass map in force when the block completes. An arm that arrives in the
-cycle in which that PE completes a block applies to its next block. A flip changes the value by 2^b, which is never 0 mod 3, so the
-log always records the injected row and column.
+cycle in which that PE completes a block applies to its next block. A write
+with ``arm`` clear changes only the register, and a pending injection stays. A
+flip changes the value by 2^b, which is never 0 mod 3, so the log always
+records the injected row and column.
 
 Spare column
 ------------
@@ -286,9 +328,10 @@ and bits 2:0 give the faulty physical column. Reset value of every register is
 0, except ``ID``.
 
 A write to ``ERROR_LOG`` with bit 31 set clears the log and its count. The count
-saturates at 255. Reading ``INJECT`` returns the last value written. A read of
-any other address, or a write to a read-only one, gets an error answer and
-changes nothing.
+saturates at 255. Bits that the table does not list read 0 and ignore writes,
+except in ``INJECT``, which reads back as written. A read or write of any
+other address, or a write to a read-only one, gets an error answer and changes
+nothing.
 
 Configuration ring
 ------------------
@@ -322,8 +365,9 @@ node number that no node has, the request itself), and leaves at least one
 idle cycle between packets. A node sends its answer once its input has been
 idle for two cycles. If a byte arrives while a node sends an answer, the byte is
 forwarded in its place and the answer is lost, so a master that breaks the rule
-above loses answers. An answer comes back within 40 ring cycles, except that of
-a held bypass write and of a request that waits in the core behind one.
+above loses answers. The last byte of an answer leaves the node within 40 ring
+cycles of the last byte of its request, except for a held bypass write and a
+request that waits in the core behind one.
 
 Resets
 ------
@@ -344,17 +388,24 @@ reset           clears                                                       min
                 whole.
 ==============  ===========================================================  ===========================
 
-A node ignores ring bytes until the third ring_clk cycle after ``ring_rst_n``
-rises, and drops the whole of a packet that began before then, so neither
-answer nor forwarded bytes come of it. During a core reset the ring node answers every request with an error. After a
-ring reset the node starts by treating the core as in reset, and answers with
-an error until it has seen the core out of reset, which takes at most 4 ring
-cycles after both resets have ended. A ring reset alone never changes a register. A core reset while a write
-is in flight may or may not apply it. Its answer is an error, unless the core
-had already acknowledged the write, in which case the answer is a normal one
-and the reset then clears the register. An answer whose first byte leaves more
-than 6 ring_clk cycles after the core reset began is always an error. The core
-accepts its first command within 8 core_clk cycles of the end of a core reset.
+A node drops the whole of a packet that begins before the third ``ring_clk``
+edge after ``ring_rst_n`` rises, may drop one that begins at the third, and
+handles one that begins later normally. A dropped packet is neither answered
+nor forwarded. A ring reset ends any answer that the node has not finished
+sending. After a ring reset the node starts by treating the core as in reset,
+and answers with an error until it has seen the core out of reset, which
+takes at most 4 ring cycles after both resets have ended. A ring reset alone
+never changes a register.
+
+During a core reset the ring node answers every request with an error. A core
+reset while a write is in flight may or may not apply it, and then clears the
+register. Its answer is an error, unless the core had already carried out the
+write, in which case the answer is a normal one if the node's synchronizers
+pass the acknowledge before the core reset, and an error otherwise. A write
+that the core refuses is acknowledged too, and its answer stays an error. An
+answer whose first byte leaves more than 6 ring_clk cycles after the core reset
+began is always an error. The core accepts its first command within 8 core_clk
+cycles of the end of a core reset.
 
 Unknown outputs
 ---------------
