@@ -265,7 +265,7 @@ CHECKS_SDC_RUN = HANDOFF_DIR=$(CHECKS_SDC) HANDOFF_WORK=$(CHECKS_SDC)/work CHECK
 
 # Each check is a target of its own, so that make -k runs every one of them
 # after a failure and still ends with an error.
-CHECK_TARGETS := check-expected check-resets check-scan check-vt check-flat check-insertion \
+CHECK_TARGETS := check-expected check-resets check-scan check-vt check-flat check-scan-enable check-insertion \
 	check-liberty check-abstract check-handoff-sdc check-crossings check-floorplan-final check-glitch
 .PHONY: $(CHECK_TARGETS)
 
@@ -292,6 +292,19 @@ check-flat: tile $(CHECK_TOP_TARGETS)
 		TILE_SPEF=$(TILE_FINAL).spef SDC=constraints/khaki_mma.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl \
 		> $(CHECKS)/flat_$$corner.log 2>&1 || status=1; \
 		grep -E '^(FAIL|FLAT) ' $(CHECKS)/flat_$$corner.log || { echo "FLAT FAIL $$corner: no verdict"; status=1; }; \
+	done; exit $$status
+
+# scan_enable's paths in shift mode, flat, with the worst of each check in
+# the log for the README
+check-scan-enable: tile $(CHECK_TOP_TARGETS)
+	mkdir -p $(CHECKS)
+	status=0; for corner in SS FF; do \
+		CORNER=$$corner TOP_NETLIST=$(TOP_FINAL).v TILE_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
+		TILE_SPEF=$(TILE_FINAL).spef SDC=constraints/khaki_mma.sdc sta -no_init -no_splash -exit scripts/scan_enable_timing.tcl \
+		> $(CHECKS)/scan_enable_$$corner.log 2>&1 || status=1; \
+		grep -E '^(FAIL|PASS|SCAN_ENABLE) ' $(CHECKS)/scan_enable_$$corner.log \
+			|| { echo "SCAN_ENABLE FAIL $$corner: no verdict"; status=1; }; \
+		grep -q "^SCAN_ENABLE PASS $$corner" $(CHECKS)/scan_enable_$$corner.log || status=1; \
 	done; exit $$status
 
 check-insertion: tile $(CHECK_TOP_TARGETS)

@@ -54,16 +54,15 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_enable]
 }
-# The tester holds scan_enable high while shifting, so only the chains are timed.
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_enable]
-}
-# In flow mode scan_enable is free, and it only changes while core_clk runs at
-# the shift period of 10 ns, so its paths get ten core cycles for setup and keep
-# the hold check at the launching edge. The layout alone reads this mode. The
-# sign-off's shift mode times the same paths in one 10 ns cycle with nothing
-# relaxed, which is the check that stands for this multicycle, and in func mode
-# scan_enable is held low.
+# In shift mode scan_enable is free: the tester changes it only while core_clk
+# and ring_clk run at the shift period of 10 ns, and it has the shift mode's
+# 2 ns input budget below, so its paths to the scan-enable pins of the flops and
+# to the test enables of the clock gates get setup and hold checks at SS and FF
+# in one 10 ns cycle, with nothing relaxed.
+# In flow mode scan_enable is free too, with core_clk at 1 ns. Its paths get
+# ten core cycles for setup, as in the shift mode's 10 ns cycle, and keep the
+# hold check at the launching edge. The layout alone reads this mode; the shift
+# mode is the sign-off check of these paths.
 if {$mode eq "flow"} {
     set_multicycle_path 10 -setup -from [get_ports scan_enable]
     set_multicycle_path 9 -hold -from [get_ports scan_enable]

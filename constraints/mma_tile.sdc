@@ -34,13 +34,11 @@ set_timing_derate -late 1.05 -net_delay
 
 # Scan enable
 # The tester holds scan_enable low in functional mode, so the scan inputs of the
-# flops and the test enables of the clock gates are not timed there.
+# flops and the test enables of the clock gates are not timed there. In shift
+# mode it is free, and its paths to the scan-enable pins and the test enables
+# get setup and hold checks in one 10 ns cycle with its 2 ns budget below.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_enable]
-}
-# The tester holds scan_enable high while shifting, so only the chains are timed.
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_enable]
 }
 
 # Drivers and loads
@@ -106,7 +104,8 @@ set_input_delay {*}$outside -min $input_min [get_ports scan_in*]
 set_output_delay {*}$outside -max $budget [get_ports scan_out*]
 set_output_delay {*}$outside -min $output_min [get_ports scan_out*]
 
-# scan_enable is constant in both sign-off modes and has the reset's budget in
-# the flow, where it switches the whole design between capture and shift.
+# scan_enable is constant in func mode. It has the reset's budget, 2 ns in
+# shift mode and 400 ps in the flow, where it switches the whole design between
+# capture and shift.
 set_input_delay {*}$outside -max $reset_budget [get_ports scan_enable]
 set_input_delay {*}$outside -min 0 [get_ports scan_enable]

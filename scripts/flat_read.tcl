@@ -57,9 +57,10 @@ if {[catch {link_design khaki_mma} message]} {
   stop $check_name "the netlists do not link: $message"
 }
 
-# The SDC is read as after the clock tree, in functional mode.
+# The SDC is read as after the clock tree, in functional mode unless the
+# check sets flat_mode.
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) [expr {[info exists flat_mode] ? $flat_mode : "func"}]
 set ::env(SIGNOFF_CORNER) $corner
 if {[catch {read_sdc $::env(SDC)} message]} {
   stop $check_name "the SDC cannot be read: $message"
