@@ -191,7 +191,7 @@ release-views: $(TILE_RELEASE) $(TOP_RELEASE)
 	cp $^ views/
 
 # Sign-off of both levels, tile first, then the project's own checks.
-# CHECK_LEVEL = eco holds the checks to the release 1.1 top, which the ECO
+# CHECK_LEVEL = eco holds the checks to the release 1.2 top, which the ECO
 # made from the 1.0 top, and 1.0 holds them to the 1.0 top.
 CHECK_LEVEL ?= eco
 ifeq ($(CHECK_LEVEL),eco)
@@ -225,7 +225,7 @@ signoff:
 	$(MAKE) -k checks CHECK_LEVEL=eco || status=1; \
 	exit $$status
 
-# The 1.0 top's own sign-off, which the release 1.1 run leaves out
+# The 1.0 top's own sign-off, kept for its record: release 1.0 is superseded
 .PHONY: signoff-1.0
 signoff-1.0:
 	$(MAKE) tile
@@ -405,17 +405,12 @@ TOP_RUN ?=
 HANDOFF_SDC_RUN = HANDOFF_DIR=$(HANDOFF) TOP_DB=$(TOP_FINAL).def TOP_SPEF=$(TOP_FINAL).spef \
 	openroad -no_init -threads 4 -no_splash -exit
 
-# LEF and Liberty come from the released views, those of 1.1 for the top
-# under CHECK_LEVEL = eco.
-ifeq ($(CHECK_LEVEL),eco)
+# LEF and Liberty come from the released views, those of 1.2 for the top.
+# Releases 1.0 and 1.1 answer a refused ring access as done under a core
+# reset, so they are superseded and not handed off.
 HANDOFF_TOP_RELEASE := $(ECO_RELEASE_DIR)
 HANDOFF_TOP_VIEWS := $(ECO_RELEASE)
 HANDOFF_TOP_GDS := eco-gds
-else
-HANDOFF_TOP_RELEASE := $(RELEASE)
-HANDOFF_TOP_VIEWS := $(TOP_RELEASE)
-HANDOFF_TOP_GDS := top-gds
-endif
 
 # $(call handoff_views,LEVEL,FINAL,RELEASE)
 define handoff_views
@@ -435,6 +430,7 @@ python3 scripts/handoff_manifest.py $(1) $(HANDOFF)/$(1) --database $(2).odb --g
 endef
 
 handoff: tile-gds $(HANDOFF_TOP_GDS) $(TILE_RELEASE) $(HANDOFF_TOP_VIEWS)
+	test "$(CHECK_LEVEL)" = eco || { echo "handoff: release 1.0 is superseded and not handed off"; exit 1; }
 	rm -rf $(HANDOFF)
 	$(call handoff_views,mma_tile,$(TILE_FINAL),$(RELEASE))
 	$(call handoff_views,khaki_mma,$(TOP_FINAL),$(HANDOFF_TOP_RELEASE))

@@ -98,24 +98,26 @@ start = "$released/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["u_config._0968_", "u_config._0969_", "u_config._0970_", "u_config._0971_", "u_config._0972_",
   "u_config._0973_", "u_config._0974_", "u_config._0975_", "u_config._0976_",
-  "load_slew11978", "load_slew11979", "load_slew11980"]
-reason = "the 1.0 read mux of ERROR_LOG bits 11 to 9 (nine gates and three repair buffers), left without a load once the three ring_rdata flops take the new mux, is removed"
+  "load_slew11978", "load_slew11979", "load_slew11980",
+  "u_config._1091_", "u_config._1092_", "u_config._1093_", "u_config._1094_", "u_config._1095_",
+  "u_config._1096_", "u_config._1097_"]
+reason = "left without a load once the ECO rewires their flops, and removed: the 1.0 read mux of ERROR_LOG bits 11 to 9 behind three ring_rdata flops (nine gates and three repair buffers), and the 1.0 next-state logic of ring_error with its reset (seven gates)"
 
-# The ECO's own targets: at most twice the 56 cells of the logical change
+# The ECO's own targets: at most twice the 75 cells of the logical change
 # (flow/eco/derive.py), and no released cell moved
 [[goal]]
 figure = "cells_added"
-max = 112
+max = 150
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# released views of 1.1, against those just built
+# released views of 1.2, against those just built
 [[rebuilt]]
-committed = "views/1.1/khaki_mma.lef"
-built = "build/release/1.1/khaki_mma.lef"
+committed = "views/1.2/khaki_mma.lef"
+built = "build/release/1.2/khaki_mma.lef"
 
 [[rebuilt]]
-committed = "views/1.1/khaki_mma_*.lib"
-built = "build/release/1.1/khaki_mma_*.lib"
+committed = "views/1.2/khaki_mma_*.lib"
+built = "build/release/1.2/khaki_mma_*.lib"

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Logical change of an ECO, from the patched synthesis and the released layout.
 
-    flow/eco/derive.py PATCHED.v RELEASED_SYNTH.v RELEASED_FINAL.v PATCH.tcl REPORT.rst
+    flow/eco/derive.py PATCHED.v RELEASED_SYNTH.v RELEASED_FINAL.v PATCH.tcl REPORT.rst [CHANGED]
 
-Registers are paired by name. A register of the patched netlist that the
-released synthesis lacks is new, and one whose next-state cone reaches a new
-register has changed. The cones of both are copied from the patched netlist
+Registers are paired by name, or by the name without the cell-type suffix
+that synthesis appends ($_DFFE_PP_ and the like) where only that differs. A
+register of the patched netlist that the released synthesis lacks is new, and
+one whose next-state cone reaches a new register, or whose suffix differs, has
+changed. So has each register that the file CHANGED names (one glob a line
+on the name without its suffix, # starts a comment). The cones of both are copied from the patched netlist
 down to the outputs of registers, macros and ports that the released layout
 has by name. Where a cone cell computes the same function of the same nets as
 a cell already in the released layout (read through its buffers), that cell's
@@ -14,6 +17,7 @@ netlist with the patched RTL proves the result, including any changed
 register that this reading missed.
 """
 
+import fnmatch
 import re
 import sys
 from collections import Counter, defaultdict
@@ -60,6 +64,7 @@ def odb_name(name):
 
 
 patched_path, released_synth_path, final_path, patch_path, report_path = sys.argv[1:6]
+changed_path = sys.argv[6] if len(sys.argv) > 6 else None
 patched = read_netlist(patched_path)
 released_synth = read_netlist(released_synth_path)
 final = read_netlist(final_path)
@@ -70,11 +75,27 @@ final_drivers = drivers_of(final)
 is_register = lambda name, cells: bool(REGISTER.match(cells[name][0]))
 patched_registers = {name for name in patched if is_register(name, patched)}
 released_registers = {name for name in released_synth if is_register(name, released_synth)}
-new_registers = sorted(patched_registers - released_registers)
-removed_registers = sorted(released_registers - patched_registers)
+
+
+def base_name(name):
+    return name.rsplit("$_", 1)[0]
+
+
+# Registers whose suffix alone differs, such as a register that lost its reset
+released_by_base = defaultdict(list)
+for name in released_registers - patched_registers:
+    released_by_base[base_name(name)].append(name)
+renamed = {}
+for name in sorted(patched_registers - released_registers):
+    candidates = released_by_base.get(base_name(name), [])
+    if len(candidates) == 1:
+        renamed[name] = candidates[0]
+released_name = lambda name: renamed.get(name, name)
+new_registers = sorted(patched_registers - released_registers - set(renamed))
+removed_registers = sorted(released_registers - patched_registers - set(renamed.values()))
 if removed_registers:
     sys.exit(f"derive: the patch removes registers, which this ECO does not handle: {removed_registers[:5]}")
-missing = [name for name in patched_registers & released_registers if name not in final]
+missing = [released_name(name) for name in patched_registers - set(new_registers) if released_name(name) not in final]
 if missing:
     sys.exit(f"derive: registers of both netlists are not in the released layout: {missing[:5]}")
 
@@ -112,6 +133,18 @@ for name in sorted(patched_registers - set(new_registers)):
     if any(stop[0] in new_registers for stop in stops):
         changed_registers.append(name)
 
+# Registers that the change file names
+if changed_path:
+    with open(changed_path) as listing:
+        globs = [line.split("#")[0].strip() for line in listing]
+    for glob in filter(None, globs):
+        matched = sorted(name for name in patched_registers - set(new_registers)
+                         if fnmatch.fnmatchcase(base_name(name).lstrip("\\"), glob))
+        if not matched:
+            sys.exit(f"derive: {glob} of {changed_path} names no register of both netlists")
+        changed_registers += [name for name in matched if name not in changed_registers]
+changed_registers = sorted(set(changed_registers) | set(renamed))
+
 cone_cells, cone_stops = set(), set()
 for name in new_registers + changed_registers:
     cells_found, stops = cone_of_register(name)
@@ -128,9 +161,9 @@ for stop in sorted(cone_stops):
     name, pin = stop
     if name in new_registers:
         continue
-    if name not in final:
+    if released_name(name) not in final:
         sys.exit(f"derive: the cone stops at {name}, which the released layout lacks")
-    final_net = final[name][1].get(pin)
+    final_net = final[released_name(name)][1].get(pin)
     if not final_net:
         sys.exit(f"derive: {name}/{pin} is not connected in the released layout")
     net_map[patched[name][1][pin]] = final_net
@@ -223,9 +256,9 @@ for name in new_registers:
 rewires = []
 for name in changed_registers:
     cell, pins = patched[name]
-    released_d = odb_name(final[name][1]["D"])
+    released_d = odb_name(final[released_name(name)][1]["D"])
     new_d = layout_net(pins["D"])
-    rewires.append((odb_name(name), "D", released_d, new_d))
+    rewires.append((odb_name(released_name(name)), "D", released_d, new_d))
 
 
 def tcl(value):
@@ -265,7 +298,8 @@ with open(report_path, "w") as report:
     report.write(f"- cells added in all (logical change): {len(cells_out) + len(flops_out)}\n")
     report.write(f"- new nets: {len(new_nets)}\n\n")
     report.write("New registers::\n\n" + "".join(f"  {n}\n" for n in new_registers) + "\n")
-    report.write("Changed registers::\n\n" + "".join(f"  {n}\n" for n in changed_registers) + "\n")
+    report.write("Changed registers (patched name, released name)::\n\n" +
+                 "".join(f"  {n} {released_name(n)}\n" for n in changed_registers) + "\n")
     report.write("Cells added by type::\n\n" + "".join(f"  {c} {k}\n" for c, k in sorted(counts.items())) + "\n")
     report.write("Cells shared (patched name, type, released net)::\n\n" +
                  "".join(f"  {n} {c} {net}\n" for n, c, net in shared) + "\n")

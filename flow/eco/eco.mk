@@ -1,4 +1,5 @@
-# Release 1.1: the error log's slot field, as an ECO on the routed 1.0 top
+# Release 1.2 as an ECO on the routed 1.0 top: the error log's slot field of
+# 1.1, and the refusal of a ring access kept through a core reset
 
 ECO_BUILD := build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -29,8 +30,9 @@ $(ECO_BUILD)/1_synth/khaki_mma.v: $(ECO_BUILD)/src/.applied $(TOP_SDC) tools/syn
 
 # The logical change against the released layout
 $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/1_synth/khaki_mma.v $(TOP_BUILD)/1_synth/khaki_mma.v $(TOP_BUILD)/6_final.odb \
-		flow/eco/derive.py
-	python3 flow/eco/derive.py $< $(TOP_BUILD)/1_synth/khaki_mma.v $(TOP_BUILD)/6_final.v $@ $(ECO_BUILD)/patch.rst
+		flow/eco/derive.py eco/changed_registers
+	python3 flow/eco/derive.py $< $(TOP_BUILD)/1_synth/khaki_mma.v $(TOP_BUILD)/6_final.v $@ $(ECO_BUILD)/patch.rst \
+		eco/changed_registers
 
 # The ECO on the routed 1.0 top, then its final database, GDS and views,
 # by the top's own final, GDS and view scripts
@@ -74,9 +76,9 @@ doc/images/khaki_mma_eco_routed.png: $(ECO_BUILD)/6_final.odb flow/eco/picture.t
 	PICTURE_DEF=$(CURDIR)/$(ECO_BUILD)/6_final.def PICTURE_FILE=$(CURDIR)/$@ PICTURE_CHANGE=$(CURDIR)/$(ECO_BUILD)/eco_change.txt \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/eco/picture.tcl > $(ECO_BUILD)/picture.log 2>&1
 
-# Release 1.1 views, each with a first line that names its script and the
+# Release 1.2 views, each with a first line that names its script and the
 # commit of the layout's inputs
-ECO_RELEASE_DIR := build/release/1.1
+ECO_RELEASE_DIR := build/release/1.2
 ECO_RELEASE_COMMIT := $(ECO_RELEASE_DIR)/.layout_commit
 ECO_RELEASE := $(ECO_RELEASE_DIR)/khaki_mma.lef $(foreach corner,$(TOP_CORNERS),$(ECO_RELEASE_DIR)/khaki_mma_$(corner).lib)
 
@@ -85,17 +87,17 @@ release-eco: $(ECO_RELEASE)
 
 $(ECO_RELEASE_COMMIT): FORCE
 	@mkdir -p $(@D)
-	@git log -1 --format=%h -- rtl constraints flow tools eco/1_rtl.patch > $@.new && test -s $@.new || { rm -f $@.new; exit 1; }
+	@git log -1 --format=%h -- rtl constraints flow tools eco/*_rtl.patch eco/changed_registers > $@.new && test -s $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_RELEASE_DIR)/khaki_mma.lef: $(ECO_BUILD)/views/khaki_mma.lef $(ECO_RELEASE_COMMIT) scripts/release_view
-	scripts/release_view $< $@ "$$(cat $(ECO_RELEASE_COMMIT))" flow/top/abstract.tcl "khaki_mma release 1.1 abstract"
+	scripts/release_view $< $@ "$$(cat $(ECO_RELEASE_COMMIT))" flow/top/abstract.tcl "khaki_mma release 1.2 abstract"
 
 $(ECO_RELEASE_DIR)/khaki_mma_%.lib: $(ECO_BUILD)/views/khaki_mma_%.lib $(ECO_RELEASE_COMMIT) scripts/release_view
 	scripts/release_view $< $@ "$$(cat $(ECO_RELEASE_COMMIT))" flow/top/views.tcl \
-		"khaki_mma release 1.1 functional timing view at $*"
+		"khaki_mma release 1.2 functional timing view at $*"
 
 # The committed copies, which the ECO's sign-off compares with those just built
 release-views-eco: $(ECO_RELEASE)
-	mkdir -p views/1.1
-	cp $^ views/1.1/
+	mkdir -p views/1.2
+	cp $^ views/1.2/

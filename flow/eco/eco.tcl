@@ -105,11 +105,17 @@ puts "eco: [llength $eco_cells] cells and [llength $eco_flops] registers added, 
 # go, back to the first cell that still has a load, and their sites are
 # filled again below.
 set swept {}
+set swept_nets {}
 set gaps {}
 set nets_left [lmap rewire $eco_rewires {lindex $rewire 2}]
 while {[llength $nets_left]} {
-  set net [find_net [lindex $nets_left 0]]
+  set name [lindex $nets_left 0]
   set nets_left [lrange $nets_left 1 end]
+  # A net that two swept cells read is listed twice, and is gone the second time.
+  if {[lsearch -exact $swept_nets $name] >= 0} {
+    continue
+  }
+  set net [find_net $name]
   set driver {}
   set loads 0
   foreach iterm [$net getITerms] {
@@ -131,6 +137,7 @@ while {[llength $nets_left]} {
   set box [$driver getBBox]
   lappend gaps [list [$box xMin] [$box xMax] [$box yMin] [$driver getOrient]]
   lappend swept [$driver getName]
+  lappend swept_nets $name
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
 }
