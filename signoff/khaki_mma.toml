@@ -56,6 +56,20 @@ from = ["ring_rst_n"]
 modes = ["func"]
 reason = "ring reset port, asserted asynchronously and released through u_ring_reset"
 
+# While shifting the tester holds both resets high, and scan_enable is free
+# in that mode, so the reset ports reach their synchronizers there too.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "core reset port, held high while shifting, asserted asynchronously and released through u_core_reset and u_port_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["shift"]
+reason = "ring reset port, held high while shifting, asserted asynchronously and released through u_ring_reset"
+
 # ring to core handshake
 [[crossing]]
 scheme = "synchroniser"

@@ -57,6 +57,20 @@ from = ["ring_rst_n"]
 modes = ["func"]
 reason = "ring reset port, asserted asynchronously and released through u_ring_reset"
 
+# While shifting the tester holds both resets high, and scan_enable is free
+# in that mode, so the reset ports reach their synchronizers there too.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "core reset port, held high while shifting, asserted asynchronously and released through u_core_reset and u_port_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["shift"]
+reason = "ring reset port, held high while shifting, asserted asynchronously and released through u_ring_reset"
+
 # ring to core handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -77,7 +91,7 @@ reason = "acknowledge and core reset state, taken through u_ring.u_ack_sync and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.ring_rdata*", "u_config.ring_error*"]
-reason = "written no later than the acknowledge rises and held while it is high, so they are steady whenever the ring node takes them after the synchronized acknowledge rises"
+reason = "written no later than the acknowledge rises and held while it is high, through a core reset too since neither has a reset, so they are steady whenever the ring node takes them after the synchronized acknowledge rises"
 
 [[inserted]]
 hold = { scan_enable = 0 }
