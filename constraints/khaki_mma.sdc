@@ -146,3 +146,15 @@ port_budget $core_outside output $scan [get_ports $core_scan_out]
 port_budget $ring_outside input $scan [get_ports {scan_in[12]}]
 port_budget $ring_outside output $scan [get_ports {scan_out[12]}]
 port_budget $core_outside input $scan [get_ports scan_enable]
+
+# Chain 12 shifts on ring_clk, so in shift mode the tester times scan_enable
+# against ring_clk too, with the same budget. Each clock's copy of the input
+# gets a hold check at its own registers. For setup, a bound of the 10 ns
+# shift cycle from the port stands in for the ring crossing's 1 ns, which
+# would otherwise hold each copy at the other clock's registers, and serves
+# as the setup check of both copies at both clocks' registers.
+if {$mode eq "shift"} {
+    set_input_delay {*}$ring_outside -max $scan -add_delay [get_ports scan_enable]
+    set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_enable]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_enable]
+}

@@ -12,18 +12,29 @@ if {$port eq ""} {
   stop $check_name "the top has no scan_enable port"
 }
 
-# worst path of each check, and the endpoints, over both clocks
+# worst path of each check at the registers of each clock
 foreach {delay check} {max setup min hold} {
   set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
     -sort_by_slack]
-  if {![llength $paths]} {
-    report_item scan_enable/$check 0 "no timed path from scan_enable"
-    continue
+  set worst [dict create]
+  set count [dict create]
+  foreach path $paths {
+    set clock [get_name [get_property $path endpoint_clock]]
+    dict incr count $clock
+    if {![dict exists $worst $clock]} {
+      dict set worst $clock $path
+    }
   }
-  set path [lindex $paths 0]
-  set slack [get_property $path slack]
-  set text [format "slack %+.1f ps at %s (%s), %d endpoints" $slack [get_full_name [get_property $path endpoint]] \
-    [get_name [get_property $path endpoint_clock]] [llength $paths]]
-  report_item scan_enable/$check [expr {$slack >= 0}] $text
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    if {![dict exists $worst $clock]} {
+      report_item scan_enable/$check/$clock 0 "no timed path from scan_enable"
+      continue
+    }
+    set path [dict get $worst $clock]
+    set slack [get_property $path slack]
+    set text [format "slack %+.1f ps at %s, %d endpoints" $slack [get_full_name [get_property $path endpoint]] \
+      [dict get $count $clock]]
+    report_item scan_enable/$check/$clock [expr {$slack >= 0}] $text
+  }
 }
 finish $check_name
