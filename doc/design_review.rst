@@ -497,3 +497,44 @@ findings.
      - Only fillers are taken out, and what they covered beside a new cell
        is filled again. The frozen check passes with them taken out.
      - sign-off ``frozen``, ``placement``, ``routing`` and ``drc``
+
+Release 1.2 change
+------------------
+
+Two faults of release 1.1, both present in 1.0 as well, are mended in release
+1.2 by a second RTL patch and a change to both SDC files, laid out in the same
+ECO on the routed 1.0 top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E11
+     - A core reset that begins after the ring node's acknowledge
+       synchronizer has taken ``ring_ack``, and before the node registers
+       its answer, clears ``ring_error`` two ring edges before the node sees
+       the reset. A refused access (a read outside the map, a write of
+       ``ID`` or ``STATUS``) is then answered as done.
+     - high
+     - ``ring_error`` has no reset, as ``ring_rdata`` has none, so it holds
+       the refusal until the next access. No other signal that the node
+       reads on the acknowledge is reset.
+     - the bench's reset run, which sweeps a core reset one core cycle at a
+       time over a refused read and a refused write and fails on the 1.1
+       RTL; equivalence of the ECO's netlist with the patched RTL
+   * - E12
+     - Both sign-off modes held ``scan_enable`` by case analysis, so no
+       setup or hold check was made from it to any scan-enable pin or clock
+       gate test enable at either corner.
+     - high
+     - The shift mode leaves ``scan_enable`` free with its 2 ns input
+       budget, so its paths are timed in the 10 ns shift cycle at SS and FF
+       at both levels.
+     - sign-off ``slack`` in shift mode at both levels, and the own
+       scan-enable check on the flat layout, which fails on an SDC that
+       holds the enable constant

@@ -13,8 +13,14 @@ c9f33e9) built again and found equal. Other figures come from that run,
 unless they name another. The README gives the measured figures against the
 targets and states whether the block is signed off.
 
-Release 1.1
------------
+Releases 1.1 and 1.2
+--------------------
+
+The block handed off is release 1.2. Releases 1.0 and 1.1 answer a refused
+ring access as done when a core reset begins during its answer, and are
+superseded. Release 1.2 keeps such an answer an error (Khaki-MMA interface,
+Resets) and changes nothing at the block's edge. Its shift-mode SDC times
+``scan_enable`` against both shift clocks (Port timing below).
 
 Release 1.1 changes one register field and nothing at the block's edge.
 ``ERROR_LOG`` (address 0x05) bits 11:9, which read 0 in release 1.0, give
@@ -23,12 +29,12 @@ interface, Residue check and error log). Software that reads the log of a
 1.1 block can therefore compute again the block of that slot. It learns the
 release from the hand-off it was built with, since ``ID`` is the same.
 
-The change is an ECO on the routed 1.0 top, and the tile is not touched. The
-1.1 abstract, ``views/1.1/khaki_mma.lef``, equals the 1.0 abstract but for
-its first line, so the outline, every pin's shape, layer and place, the
-supply pins and the obstructions are those given above. The 1.1 Liberty
-views are in ``views/1.1/``. Scan chain 11 holds 2,716 flops in 1.1, 15 more
-than in 1.0, and no longer inverts. Every other chain is unchanged.
+Both changes are one ECO on the routed 1.0 top, and the tile is not touched.
+The 1.2 abstract, ``views/1.2/khaki_mma.lef``, equals the 1.0 abstract but
+for its first line, so the outline, every pin's shape, layer and place, the
+supply pins and the obstructions are those given above. The 1.2 Liberty
+views are in ``views/1.2/``. Scan chain 11 holds 2,716 flops from 1.1 on, 15
+more than in 1.0, and no longer inverts. Every other chain is unchanged.
 
 Outline
 -------
@@ -61,7 +67,7 @@ The released LEF and Liberty views of both levels are committed in
 ``views/``, and the first line of each names the script that wrote it and the
 layout's commit. The Makefile builds every other view from a clean checkout,
 and ``make handoff`` gathers them, with the released LEF and Liberty, for each
-level. The Khaki-MMA release 1.0 notes list the files.
+level. The Khaki-MMA release notes list the files.
 
 =======  =======================  ===============================================
 view     corners or modes         contents
@@ -249,7 +255,9 @@ The ring ports are timed on ``ring_clk`` and all others on ``core_clk``. In
 the functional mode ``scan_enable``, ``scan_in`` and ``scan_out`` have 500 ps,
 though ``scan_enable`` is held low there and the chains are ignored. In scan
 shift each port has 2.0 ns each way at the 10 ns period, chain 12 on
-``ring_clk`` and the other chains on ``core_clk``. Inputs are taken as driven
+``ring_clk`` and the other chains on ``core_clk``. ``scan_enable`` has its
+2.0 ns against both clocks there and is timed to every scan-enable pin and
+clock-gate test enable. Inputs are taken as driven
 by a BUFx4_ASAP7_75t_R and outputs as loaded with 10 fF. ``irq_fault`` is a
 level.
 
@@ -347,7 +355,7 @@ To shift, the tester
    ring cycles for chain 12).
 
 ``scan_enable`` may change only while both clocks run at the shift period or
-are stopped, because the layout times its paths over 10 ns. In functional
+are stopped, because the sign-off times its paths in the 10 ns shift cycle. In functional
 mode ``scan_enable`` is held low and ``scan_in`` is ignored.
 
 Resets

@@ -52,7 +52,8 @@ clock         period                        reaches
 ``core_clk`` is the command clock of the chip's LPDDR5-8000 channels and also
 clocks the NPU fabric. The engine has two modes. In ``func`` both clocks run
 at their own periods and ``scan_enable`` is low. In ``shift`` both clocks run
-at 10 ns and ``scan_enable`` is high.
+at 10 ns and ``scan_enable`` may change, so its own paths to the scan-enable
+pins and clock-gate test enables are timed in that cycle.
 
 The resets ``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
 asynchronously and released through a synchronizer in its own domain. The
@@ -280,7 +281,10 @@ The registers (bypass map, injection, error log, control, activity count) live
 on ``core_clk``. A ring access crosses through one request and acknowledge
 handshake with two-flop synchronizers. The address and data registers have no
 reset and change only while request and acknowledge are both low, and the core
-acts only on a rising request. Of the crossing, a ring reset clears only the
+acts only on a rising request. The answer's data and error bit have no reset
+either and are written with the acknowledge, so a core reset that begins after
+the node's synchronizer has taken the acknowledge leaves the node reading the
+core's answer, and a refused access stays an error. Of the crossing, a ring reset clears only the
 request flop, and a ring reset alone changes no register. A core reset clears
 the whole core domain, configuration included. The ring side keeps a
 synchronized copy of the core's reset state, which starts as in reset, and the
@@ -1157,6 +1161,34 @@ order, outline and placement kept, the removed mux named with its reason),
 and targets of at most twice the logical change in added cells and no cell
 moved.
 
+Release 1.2: refusals and scan enable
+-------------------------------------
+
+Release 1.2 mends two faults of 1.1, both also in 1.0. In the configuration
+block ``ring_error`` shared the reset of ``ring_ack``. A core reset that
+began after the ring node's acknowledge synchronizer had taken ``ring_ack``
+cleared ``ring_error`` at the next core edge, two ring edges before the
+node's copy of the core reset rose, so a refused access was answered as done.
+``ring_error`` now has no reset, as ``ring_rdata`` has none. The second fault
+was in the constraints: both sign-off modes held ``scan_enable`` constant, so
+none of its paths were timed. The shift mode now leaves it free (Clocks,
+modes and resets above).
+
+The RTL change is one more patch in ``eco/``, laid out by the same ECO on
+the routed 1.0 top. Synthesis names a register after its signal and its
+type, so the flop of ``ring_error`` changes its name with its reset
+(``$_SDFFE_PP0P_`` to ``$_DFFE_PP_``). The logical change pairs such a
+register with its released flop and treats it as changed, and
+``eco/changed_registers`` names it as well. The change is then 15 new and 4
+changed registers, 60 gates and 15 flops. The sweep of dead logic removes
+seven gates of the released next-state logic of ``ring_error`` besides the
+12 cells of 1.1, and the frozen table names all 19.
+
+The bench's ``reset`` run sweeps a core reset of the minimum length over a
+read outside the map and a write of ``ID``, one core cycle later for each
+access, and requires an error answer every time. On the 1.1 RTL 19 of the
+188 accesses were answered as done.
+
 Verification
 ------------
 
@@ -1189,8 +1221,10 @@ bench run         covers
                   one ring write (a core reset at every core cycle of the
                   crossing and every ring cycle of the request bytes, a ring
                   reset at every ring cycle), at the minimum lengths, an
-                  access in the first cycle after each ends, and a core
-                  reset in mid-drain with the same spares enabled again
+                  access in the first cycle after each ends, a core reset
+                  at every core cycle of a refused read and a refused write,
+                  each answered with an error, and a core reset in
+                  mid-drain with the same spares enabled again
 ``backpressure``  back-pressure on every port
 ``workload``      the sustained workload, with weight buffers released on
                   their fourth use, throughput and power activity
