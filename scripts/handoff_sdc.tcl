@@ -171,7 +171,8 @@ proc write_handoff {level mode corner db} {
 
   # A port delay against a reference pin counts from that pin's clock
   # arrival, and the timer takes the late arrival for -max and the early one
-  # for -min, on inputs and outputs alike.
+  # for -min, on inputs and outputs alike. -add_delay stays, since a port can
+  # have a delay on each clock (scan_enable in shift mode).
   set port_delay {^(set_(input|output)_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$}
   set per_port {^(.+) \[get_ports \{([^\s\}]+)\}\]$}
   set body {}
@@ -196,7 +197,7 @@ proc write_handoff {level mode corner db} {
       }
       dict set references $clock $pin 1
       set delay [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
-      set line [format "%s -clock %s -%s %.4f \[get_ports {%s}\]" $command $clock $side $delay $port]
+      set line [format "%s -clock %s -%s %.4f -add_delay \[get_ports {%s}\]" $command $clock $side $delay $port]
     } elseif {[string match "*-reference_pin*" $line]} {
       error "unread line with a reference pin: $line"
     }
