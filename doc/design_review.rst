@@ -533,8 +533,8 @@ ECO on the routed 1.0 top.
        gate test enable at either corner.
      - high
      - The shift mode leaves ``scan_enable`` free with its 2 ns input
-       budget, so its paths are timed in the 10 ns shift cycle at SS and FF
-       at both levels.
+       budget against both shift clocks and a 10 ns bound from the port, so
+       its paths have setup and hold checks at SS and FF at both levels.
      - sign-off ``slack`` in shift mode at both levels, and the own
        scan-enable check on the flat layout, which fails on an SDC that
        holds the enable constant

@@ -56,3 +56,5 @@ eco_t4,2026-12-25,top,ECO (own flat checks),,,,0,0,,"leaf driver of u_tile_3_1 B
 eco_1,2026-12-25,top,ECO (sign-off --only frozen slack electrical equiv rtl structure; own checks),21.5,0,3.1,0,0,,"commit f3b7abe: 66 cells added (limit 112), 12 removed (named), 1 resized, 0 moved; every own check passes at SS and FF; spread 14.2 / 14.1 ps; glitch 0.214 / 0.235 as in 1.0 (runs/eco_1.rst)"
 eco_signoff_1,2026-12-25,both,sign-off (clean make signoff),21.5,0,3.1,0,0,7728.7,"commit 6173fbf: SIGNOFF PASS mma_tile (28) and khaki_mma_eco (31); frozen passes, 66 cells added, 0 moved; every own check passes at SS and FF (the last seven in a second make after a shell restart); spread 14.2 / 14.1 ps; glitch 0.214 / 0.235; 1 h 31 min to the end of both sign-offs, 28.8 GB"
 release_1_1,2026-12-26,both,release (make signoff SIGNOFF_RELEASE=--release and make handoff),21.5,0,3.1,0,0,7728.7,"commit 7faf668 (layout of 6173fbf): SIGNOFF PASS mma_tile (29) and khaki_mma_eco (32) under the release bars; every figure equal to eco_signoff_1's record; every own check passes at SS and FF; hand-off SDC and abstracts pass; 2 h 24 min and 19 min, 29.9 GB"
+eco_signoff_2,2026-12-26,both,sign-off (clean make signoff),-1818.1,,3.1,0,0,7730.0,"commit 2e232cd (release 1.2, first try): SIGNOFF PASS mma_tile (28); SIGNOFF FAIL khaki_mma_eco (29 passed): crossings (reset ports unlisted in shift mode) and slack in shift mode (scan_enable to the ring-domain scan flops under the 1 ns crossing bound, -1.818 ns at SS); own scan-enable check fails alike, every other own check passes; 2 h 55 min"
+eco_signoff_3,2026-12-26,both,sign-off (clean make signoff),23.8,0,3.1,0,0,7730.0,"commit 4c081b2 (release 1.2): SIGNOFF PASS mma_tile (28) and khaki_mma_eco (31); frozen passes, 86 cells added (goal 150), 19 removed, 0 moved; scan_enable in shift mode setup +5931.1 / +7184.8 ps at SS and hold at FF on both clocks (runs/eco_signoff_3.rst)"

@@ -13,6 +13,10 @@ property ``scan_enable_settles`` is to check that no rising edge of
 ``core_clk`` comes within 10 ns after it changes. The sign-off modes hold the
 enable constant and are not changed.
 
+No such property was ever written, and with the enable constant in both
+sign-off modes nothing timed its paths until the shift mode left it free
+(whole run eco_signoff_3, runs/eco_signoff_3.rst).
+
 The command stage and both core reset synchronizers got a region by the
 middle pins. The repair stage got setup repair at the global-route estimate,
 followed by the incremental placement that already moved electrical repair
