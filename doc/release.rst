@@ -1,5 +1,5 @@
-Khaki-MMA release 1.0
-=====================
+Khaki-MMA releases
+==================
 
 Release 1.0 hands the block ``khaki_mma``, with its hardened tile
 ``mma_tile``, to chip integration. It holds the sources that build both
@@ -8,6 +8,9 @@ NPU's top level reads. The RTL is the one frozen at commit 9a72303. The
 layout is that of commit 8e3fab4, the last change to the layout's inputs
 (the glitch measures at clock and reset pins), whose views were committed at
 d7c9ddb and whose figures the whole run top_signoff_6 recorded at e6af5a1.
+
+Release 1.0 is superseded by release 1.2 and no longer handed off (Release
+1.2 below).
 
 **Release 1.0 is signed off.** The release run release_1, ``make signoff
 SIGNOFF_RELEASE=--release`` and then ``make handoff`` on a clean checkout of
@@ -251,6 +254,8 @@ the routed 1.0 top (Khaki-MMA design specification, Release 1.1: the slot in
 the error log). The tile, the ports, the pins and the outline are those of
 1.0, and the 1.1 abstract equals 1.0's but for its first line.
 
+Release 1.1 is superseded by release 1.2 and no longer handed off.
+
 **Release 1.1 is signed off.** The release run release_1_1, ``make signoff
 SIGNOFF_RELEASE=--release`` and then ``make handoff`` on a clean checkout of
 commit 7faf668, gave under the release bars::
@@ -279,6 +284,54 @@ views of the top                   ``views/1.1/khaki_mma.lef``,
                                    ``views/1.1/khaki_mma_{ss,tt,ff}.lib``
 =================================  ==================================================
 
-From this release on, ``make signoff`` and ``make handoff`` build and hand
-off the 1.1 top. Release 1.0's own sign-off and hand-off are ``make
-signoff-1.0`` and ``make handoff CHECK_LEVEL=1.0``.
+Release 1.2
+-----------
+
+Release 1.2 is the 1.1 block with two faults mended (Khaki-MMA design
+specification, Release 1.2: refusals and scan enable). ``ring_error`` has no
+reset, so a refused ring access stays an error when a core reset begins
+during its answer, and the shift mode times ``scan_enable`` to every
+scan-enable pin and clock-gate test enable at SS and FF at both levels. The
+RTL change is laid out by the same ECO on the routed 1.0 top that adds the
+slot field of 1.1. The tile, the ports, the pins and the outline are those of
+1.0, and the 1.2 abstract equals 1.0's but for its first line.
+
+**Release 1.2 is signed off by the whole run eco_signoff_3; its release run
+is not made.** ``make signoff`` on a clean checkout of commit 4c081b2 gave::
+
+   SIGNOFF PASS mma_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+   SIGNOFF PASS khaki_mma_eco: 31 passed; not applicable: antenna, faults, record
+
+with the frozen table and the ECO's goals passing and every one of the
+project's own checks passing at SS and FF on the ECO's layout but the
+hand-off SDC check. Its writer dropped the second input delay of
+``scan_enable`` in shift mode, and with the writer fixed (commit 441cda6) the
+check passed, 36 of 36 items, on the same build. The run record is
+``runs/eco_signoff_3.rst``. The views are committed in ``views/1.2/``, and
+``make handoff`` gathers the top's GDS, netlist, SPEF and SDC with them. A
+release run (``make signoff SIGNOFF_RELEASE=--release`` and ``make handoff``
+on a clean checkout) is still to be made, so the hand-off manifests of 1.2
+have not been written.
+
+=================================  ==================================================
+changed from 1.1                   files
+=================================  ==================================================
+RTL, testbench                     ``eco/4_rtl.patch``, ``eco/5_tb.patch``
+logical change and ECO stage       ``eco/changed_registers``, ``flow/eco/derive.py``,
+                                   ``flow/eco/eco.tcl``
+constraints                        ``constraints/khaki_mma.sdc``,
+                                   ``constraints/mma_tile.sdc`` (shift mode)
+sign-off                           ``signoff/khaki_mma_eco.toml`` (frozen table,
+                                   goals, shift-mode reset crossings),
+                                   ``signoff/khaki_mma.toml`` (the same crossings)
+own checks                         ``scripts/scan_enable_timing.tcl``
+views of the top                   ``views/1.2/khaki_mma.lef``,
+                                   ``views/1.2/khaki_mma_{ss,tt,ff}.lib``
+=================================  ==================================================
+
+Releases 1.1 and 1.0 answer a refused access (a read outside the map, a
+write of ``ID`` or ``STATUS``) as done when a core reset begins during its
+answer, and neither timed ``scan_enable`` in a sign-off mode. Both are
+superseded and no longer handed off: ``make signoff`` and ``make handoff``
+build and hand off the 1.2 top only, and ``make signoff-1.0`` keeps the 1.0
+top's own sign-off for its record.

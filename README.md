@@ -12,88 +12,105 @@ collector, a sequencer and a configuration ring node.
 The picture of release 1.0 (layout of commit 8e3fab4) is drawn by
 `flow/top/picture.tcl` from the routed top.
 
-**Status: release 1.1, signed off; release 1.0 signed off before it.**
-Release 1.1 adds the result slot of the logged block to `ERROR_LOG` (bits
-11:9), made as an ECO on the routed 1.0 top with the tile untouched (see
-Release 1.1 below). Its release run release_1_1, `make signoff
-SIGNOFF_RELEASE=--release` and then `make handoff` on a clean checkout of
-commit 7faf668, gave under the release bars
+**Status: release 1.2, signed off by the whole run eco_signoff_3; its
+release run is not made.** Release 1.2 keeps a refused ring access an error
+through a core reset and times `scan_enable` in the sign-off's shift mode at
+both levels (see Release 1.2 below). Its RTL change is laid out by the same
+ECO on the routed 1.0 top that adds the slot field of 1.1, with the tile
+untouched. The whole run eco_signoff_3, `make signoff` on a clean checkout
+of commit 4c081b2, gave
 
-    SIGNOFF PASS mma_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
-    SIGNOFF PASS khaki_mma_eco: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS mma_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+    SIGNOFF PASS khaki_mma_eco: 31 passed; not applicable: antenna, faults, record
 
-with every figure equal to the one recorded by the whole run eco_signoff_1
-(commit 6173fbf), the frozen table and the ECO's goals passing, every one of
-the project's own checks passing at SS and FF, and the hand-off's checks
-passing (`runs/release_1_1.rst`, with the manifests). The whole run is
-recorded in `runs/eco_signoff_1.rst`, with the flat timing of each instance
-and adjacent pair in `runs/eco_signoff_1_tables.rst`; seven of its own
-checks ran in a second make on the same build.
+with the frozen table and the ECO's goals passing and every one of the
+project's own checks passing at SS and FF but the hand-off SDC check, whose
+writer dropped the second input delay of `scan_enable` in shift mode. With the
+writer fixed (commit 441cda6), that check passed, 36 of 36 items, on the same
+build (`runs/eco_signoff_3.rst`, with the flat timing of each instance and
+adjacent pair in `runs/eco_signoff_3_tables.rst`). The first whole run of this
+change, eco_signoff_2 on commit 2e232cd, failed the top's crossings and slack
+in shift mode, and the record says how each was mended.
 
-**Release 1.0, signed off.** Release 1.0 is the layout of commit
-8e3fab4, released in the views of commit d7c9ddb and recorded by the whole
-run top_signoff_6 (commit e6af5a1). Its release run release_1, `make signoff
-SIGNOFF_RELEASE=--release` and then `make handoff` on a clean checkout of
-commit c9f33e9, gave under the release bars
+**Releases 1.1 and 1.0 are superseded and no longer handed off.** Both
+answer a refused ring access (a read outside the map, a write of `ID` or
+`STATUS`) as done when a core reset begins during its answer, and neither
+timed `scan_enable` in a sign-off mode. Their release runs, release_1_1 on
+commit 7faf668 and release_1 on commit c9f33e9, signed them off under the
+release bars (`runs/release_1_1.rst`, `runs/release_1.rst`). Their views
+stay in `views/1.1/` and `views/` as released, and `make handoff` builds
+only the 1.2 top. The views are described in `doc/release.rst`, and their
+use by the NPU in `doc/integration.rst`. RTL freeze is at commit 9a72303.
 
-    SIGNOFF PASS mma_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
-    SIGNOFF PASS khaki_mma: 31 passed; not applicable: frozen, antenna, faults
+## Release 1.2
 
-with every figure equal to the recorded one, every one of the project's own
-checks passing at SS and FF, and the hand-off's checks passing
-(`runs/release_1.rst`). The hand-off views are described in
-`doc/release.rst`, and their use by the NPU in `doc/integration.rst`. RTL
-freeze is at commit 9a72303.
+The two mends are specified in the Khaki-MMA interface (Resets) and the
+Khaki-MMA design specification (Release 1.2: refusals and scan enable), and
+listed as E11 and E12 in the design review.
 
-## Release 1.1
+* `ring_error` in the configuration block has no reset, as `ring_rdata` has
+  none (`eco/4_rtl.patch`). In 1.1 and 1.0 a core reset that begins after
+  the ring node's acknowledge synchronizer has taken `ring_ack` clears it
+  before the node sees the reset, so a refused access is answered as done.
+  The bench's `reset` run now sweeps a core reset over every core cycle of a
+  refused read and a refused write (`eco/5_tb.patch`); on the 1.1 RTL 19 of
+  its 188 accesses were answered as done, and on 1.2 none is.
+* The shift mode leaves `scan_enable` free, with its 2 ns budget against both
+  shift clocks and a 10 ns bound from the port, so its paths to every
+  scan-enable pin and clock-gate test enable have setup and hold checks at SS
+  and FF at both levels. `make signoff` reports them flat in its scan-enable
+  check.
 
-The change is specified in the Khaki-MMA interface (Residue check and error
-log) and made as described in the Khaki-MMA design specification (Release
-1.1: the slot in the error log). The 1.0 RTL, testbench, model and scripts
-are as they were, so `make` still builds the 1.0 database, and `eco/` holds
-the RTL, model and testbench changes as patches, which `make eco-src`
-applies to a copy under `build/eco/src`. `make eco` synthesizes the patched
-RTL, derives the logical change against the routed 1.0 top
-(`flow/eco/derive.py`: 15 flops and 41 gates), and runs the ECO stage
-(`flow/eco/eco.tcl`) on that database, then its final database, GDS and
-views. The stage also takes the leaf clock driver of `u_tile_3_1` one size
-up, which narrows the widest adjacent-tile spread from 18.9 to 14.2 ps at SS.
+The 1.0 RTL, testbench, model and scripts are as they were, so `make` still
+builds the 1.0 database, and `eco/` holds the RTL, model and testbench
+changes of 1.1 and 1.2 as patches, which `make eco-src` applies to a copy
+under `build/eco/src`. `make eco` synthesizes the patched RTL, derives the
+logical change against the routed 1.0 top (`flow/eco/derive.py`: 15 new and
+4 changed registers, 60 gates), and runs the ECO stage (`flow/eco/eco.tcl`)
+on that database, then its final database, GDS and views. The stage also
+takes the leaf clock driver of `u_tile_3_1` one size up, which narrows the
+widest adjacent-tile spread from 18.9 to 14.2 ps at SS.
 
 ![The new registers in the collector](doc/images/khaki_mma_eco_routed.png)
 
-The picture, drawn by `flow/eco/picture.tcl` from the ECO's routed top
-(commit f3b7abe), lights the 15 new flops among the collector's cells.
+The picture, drawn by `flow/eco/picture.tcl` from the ECO's routed top of
+the development build of commit 0294c13, whose DEF equals that of
+eco_signoff_3, lights the 15 new flops of 1.1 among the collector's cells.
 
-Figures of the whole run eco_signoff_1 (commit 6173fbf), which equal those
-of the development build eco_1 (`runs/eco_1.rst`); the 1.0 column is
-top_signoff_6:
+Figures of the whole run eco_signoff_3 (commit 4c081b2); the 1.0 column is
+top_signoff_6 and the 1.1 column eco_signoff_1:
 
-| target | limit | 1.0 | 1.1 ECO |
-|---|---|---|---|
-| cells added, as the frozen check counts them | 112, twice the logical change of 56 | | 66 |
-| released cells moved | 0 | | 0 (12 removed, all named: the dead 1.0 read mux) |
-| ports, pins, pin order, outline, placement | unchanged | | unchanged |
-| setup, func, SS / hold, func, FF | 0 ps | +21.3 / +3.1 ps | +21.5 / +3.1 ps |
-| clock arrival spread, adjacent tiles, SS / FF | 20 ps | 18.9 / 17.7 ps | 14.2 / 14.1 ps |
-| coupled glitch at clock and reset pins, SS / FF | 0.24 of the supply | 0.214 / 0.235 | 0.214 / 0.235 |
-| insertion delay, SS / FF | 595 ps | 562.7 / 393.2 ps | 558.7 / 390.6 ps |
-| clock skew over all flops, SS / FF | 100 ps | 78.4 / 72.7 ps | 74.4 / 70.1 ps |
-| mutants caught, all / control (patched RTL) | 85% / 70% | 90.0% / 90.0% | 90.0% / 90.0% |
-| bench on RTL and netlist, coverage of lines / branches | pass, 90% / 90% | pass | pass; 99.4% / 99.0% |
-| equivalence of the routed netlist with the patched synthesis and RTL | pass | | pass |
-| static IR drop, VDD / VSS | 1.5% | 1.06% / 0.82% | 1.06% / 0.82% |
-| power, workload at TT | | 248.6 mW | 248.7 mW |
+| target | limit | 1.0 | 1.1 ECO | 1.2 ECO |
+|---|---|---|---|---|
+| cells added, as the frozen check counts them | twice the logical change (112 for 1.1, 150 for 1.2) | | 66 | 86 |
+| released cells moved | 0 | | 0 (12 removed, all named) | 0 (19 removed, all named: the dead 1.0 read mux and the released next-state logic of `ring_error`) |
+| ports, pins, pin order, outline, placement | unchanged | | unchanged | unchanged |
+| setup, func, SS / hold, func, FF | 0 ps | +21.3 / +3.1 ps | +21.5 / +3.1 ps | +23.8 / +3.1 ps |
+| `scan_enable` in shift mode, flat top, setup SS / hold FF | 0 ps | not timed | not timed | core_clk registers +5,931.1 / +92.8 ps, ring_clk registers +7,184.8 / +123.7 ps |
+| `scan_enable` in shift mode, tile, setup SS / hold FF | 0 ps | not timed | not timed | +7,546.6 / +21.5 ps |
+| refused ring accesses answered as done under a core reset, bench `reset` run | 0 | not run | 19 of 188 | 0 of 188 |
+| clock arrival spread, adjacent tiles, SS / FF | 20 ps | 18.9 / 17.7 ps | 14.2 / 14.1 ps | 14.2 / 14.1 ps |
+| coupled glitch at clock and reset pins, SS / FF | 0.24 of the supply | 0.214 / 0.235 | 0.214 / 0.235 | 0.214 / 0.235 |
+| insertion delay, SS / FF | 595 ps | 562.7 / 393.2 ps | 558.7 / 390.6 ps | 558.7 / 390.6 ps |
+| clock skew over all flops, SS / FF | 100 ps | 78.4 / 72.7 ps | 74.4 / 70.1 ps | 74.4 / 70.1 ps |
+| mutants caught, all / control (patched RTL) | 85% / 70% | 90.0% / 90.0% | 90.0% / 90.0% | 90.0% / 90.0% |
+| bench on RTL and netlist, coverage of lines / branches | pass, 90% / 90% | pass | pass; 99.4% / 99.0% | pass; 99.4% / 99.0% |
+| equivalence of the routed netlist with the patched synthesis and RTL | pass | | pass | pass |
+| static IR drop, VDD / VSS | 1.5% | 1.06% / 0.82% | 1.06% / 0.82% | 1.06% / 0.82% |
+| power, workload at TT | | 248.6 mW | 248.7 mW | 248.7 mW |
 
-The pins and outline of the 1.1 abstract (`views/1.1/khaki_mma.lef`) are
-those of 1.0. `make signoff` now builds the tile, the 1.0 top and the ECO,
-signs off the tile and the ECO'd top, and runs the project's own checks on
-the ECO's layout. `make signoff-1.0` keeps the 1.0 top's own sign-off, and
-`make handoff CHECK_LEVEL=1.0` its hand-off.
+The pins and outline of the 1.2 abstract (`views/1.2/khaki_mma.lef`) are
+those of 1.0. `make signoff` builds the tile, the 1.0 top and the ECO, signs
+off the tile and the ECO'd top, and runs the project's own checks on the
+ECO's layout. `make signoff-1.0` keeps the 1.0 top's own sign-off for its
+record.
 
 ## Targets and results
 
-Figures come from the whole run top_signoff_6 on commit d7c9ddb, its tile
-part and its own checks, unless another run is named. The last column gives
+This table is release 1.0's, whose layout the ECO starts from; the 1.2 ECO's
+own figures are in the table above, and the tile's are unchanged. Figures
+come from the whole run top_signoff_6 on commit d7c9ddb, its tile part and
+its own checks, unless another run is named. The last column gives
 the verdict of the release run release_1 on commit c9f33e9, which measured
 every figure again and found each equal. Records are in `runs/`, and
 `runs/release_1_tables.rst` gives the flat timing of each instance and each
@@ -126,14 +143,30 @@ adjacent pair.
 | mutants caught, all / control | 85% / 70% | tile 96.7% / 95.0%; top 90.0% / 90.0% | top_signoff_6 | pass, equal |
 | scan shift through every chain | pass | pass, 13 chains at the top, 2 in the tile | top_signoff_6 | pass, equal |
 
-`runs/signoff.csv` holds the figures that top_signoff_6 recorded, and
-`runs/runs.csv` the table of all runs. The whole make of top_signoff_6 took
+`runs/signoff.csv` holds the figures that each level's last whole run
+recorded, `khaki_mma` from top_signoff_6 and `mma_tile` and `khaki_mma_eco`
+from eco_signoff_3, and `runs/runs.csv` the table of all runs. The whole make of top_signoff_6 took
 2 h 50 min and that of release_1 2 h 35 min, the top's sign-off 84 min of
 each, and the largest process held 27.0 and 27.1 GB.
 
 ## Open items
 
-Release 1.0 is signed off; these stay open beside it.
+Release 1.2 is signed off by its whole run; these stay open beside it.
+
+- No release run has been made on 1.2, so its figures have not been
+  measured a second time against the record of eco_signoff_3, and `make
+  handoff` has not been run on it.
+- `ID` reads the 1.0 value in 1.1 and 1.2 (review finding E3), so software
+  cannot tell the releases apart by the register map.
+- The refused-access sweep fails on the 1.1 RTL and passes on 1.2; it was not
+  run on the 1.0 RTL, whose lines are the same. No mutant is drawn in the
+  changed `ring_error` logic.
+- The hand-off SDC check of eco_signoff_3 failed in its make and passed
+  when run again on the same build with the fixed writer, outside the make.
+- For setup, the sign-off times `scan_enable` in shift mode by its 10 ns
+  bound from the port (its 2 ns input delays count in the arrival), which
+  leaves out the capturing clock's latency; each clock's own copy keeps its
+  hold check.
 
 - Thin margins of this layout: the worst top net in the glitch check reads
   0.235 of the supply at FF against 0.24, and the widest adjacent-tile spread
@@ -168,27 +201,27 @@ The test command, run by CI on a clean checkout, is
 
     .ci/run
 
-On commit ab42f24 it passed in 17 minutes (1,042 s), checking the function of
-the release 1.1 top (the patched design) in place of 1.0's, and on commit
-78f1aeb in 19 minutes (1,136 s). One earlier try on ad4223c failed in its tile
+On commit bb96797 it passed in 19 minutes (1,163 s), checking the function of
+the release 1.2 top (the patched design) in place of 1.0's, and on commit
+ab42f24 (release 1.1) in 17 minutes (1,042 s). One earlier try on ad4223c failed in its tile
 function step: the sign-off command read one bench run (`startup`) as giving
 no verdict, though its log ends with `BENCH PASS`, and its mutant step stopped
 on a missing proof file of its own (FileNotFoundError). The failure did not
 come back, and its cause is not known. The test applies the patches of `eco/`,
 then runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the tile and on the release 1.1 top, synthesis and the flow through
+checks on the tile and on the release 1.2 top, synthesis and the flow through
 placement of the tile with an equivalence proof of the placed netlist, early
 sign-off at both levels, the top through placement, and the project's
 floorplan check.
 
 `make tile` and `make top` build the levels stage by stage into `build/`,
 and a stage reruns only when the content of its inputs changes. `make eco`
-builds release 1.1 from the routed 1.0 top. `make signoff` runs the sign-off
-command on the tile and then on the release 1.1 top, and the project's own
+builds release 1.2 from the routed 1.0 top. `make signoff` runs the sign-off
+command on the tile and then on the release 1.2 top, and the project's own
 checks (`make signoff SIGNOFF_RELEASE=--release` applies the release bars);
 `make handoff` builds the GDS, LEF, Liberty, netlist, SPEF and SDC of each
-level for chip integration. `make signoff-1.0` and `make handoff
-CHECK_LEVEL=1.0` do the same for release 1.0.
+level for chip integration. `make signoff-1.0` signs off the 1.0 top, the
+ECO's start, for its record; release 1.0 is not handed off.
 
 The project needs these installed tools: the machine's `signoff` command,
 which is the project's sign-off; synthesis, layout, simulation and
@@ -204,11 +237,11 @@ crossing check, KLayout for the GDS merge, Verilator, and Python 3.
 | `tb/` | top-level testbench, unit benches, behavioural models of the kit's SRAMs and clock gate |
 | `model/` | bit-exact reference model and the writer of `tests/cases/` |
 | `constraints/` | SDC of each level, by mode |
-| `flow/` | layout stages of the tile and the top, and the release 1.1 ECO (`flow/eco/`) |
+| `flow/` | layout stages of the tile and the top, and the ECO of releases 1.1 and 1.2 (`flow/eco/`) |
 | `tools/` | the tool layer: make include, synthesis script, versions |
-| `signoff/`, `designs/` | sign-off configuration and design descriptions, release 1.1's (`*_eco.*`) beside 1.0's |
-| `eco/` | the release 1.1 changes of RTL, model and testbench, as patches on 1.0 |
-| `views/` | released LEF and Liberty of 1.0, and of the 1.1 top in `views/1.1/` |
+| `signoff/`, `designs/` | sign-off configuration and design descriptions, the ECO's (`*_eco.*`) beside 1.0's |
+| `eco/` | the changes of releases 1.1 and 1.2 to RTL, model and testbench, as patches on 1.0, and the registers that they change |
+| `views/` | released LEF and Liberty of the tile and the 1.0 top, and of the 1.1 and 1.2 tops in `views/1.1/` and `views/1.2/` |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | records of the runs that decided something |
