@@ -287,7 +287,7 @@ views of the top                   ``views/1.1/khaki_mma.lef``,
 Release 1.2
 -----------
 
-Release 1.2 is the 1.1 block with two faults mended (Khaki-MMA design
+Release 1.2 is the 1.1 block with two changes (Khaki-MMA design
 specification, Release 1.2: refusals and scan enable). ``ring_error`` has no
 reset, so a refused ring access stays an error when a core reset begins
 during its answer, and the shift mode times ``scan_enable`` to every

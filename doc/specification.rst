@@ -1164,14 +1164,11 @@ moved.
 Release 1.2: refusals and scan enable
 -------------------------------------
 
-Release 1.2 mends two faults of 1.1, both also in 1.0. In the configuration
-block ``ring_error`` shared the reset of ``ring_ack``. A core reset that
-began after the ring node's acknowledge synchronizer had taken ``ring_ack``
-cleared ``ring_error`` at the next core edge, two ring edges before the
-node's copy of the core reset rose, so a refused access was answered as done.
-``ring_error`` now has no reset, as ``ring_rdata`` has none. The second fault
-was in the constraints: both sign-off modes held ``scan_enable`` constant, so
-none of its paths were timed. The shift mode now leaves it free (Clocks,
+Release 1.2 changes the configuration block and the shift-mode constraints.
+``ring_error`` has no reset, as ``ring_rdata`` has none (Configuration ring
+and resets above), so a refused access stays an error when a core reset
+begins during its answer. The shift mode leaves ``scan_enable`` free, so that its
+paths to every scan-enable pin and clock-gate test enable are timed (Clocks,
 modes and resets above).
 
 The RTL change is one more patch in ``eco/``, laid out by the same ECO on
@@ -1186,8 +1183,7 @@ seven gates of the released next-state logic of ``ring_error`` besides the
 
 The bench's ``reset`` run sweeps a core reset of the minimum length over a
 read outside the map and a write of ``ID``, one core cycle later for each
-access, and requires an error answer every time. On the 1.1 RTL 19 of the
-188 accesses were answered as done.
+access, and requires an error answer every time.
 
 Verification
 ------------

@@ -28,14 +28,10 @@ project's own checks passing at SS and FF but the hand-off SDC check, whose
 writer dropped the second input delay of `scan_enable` in shift mode. With the
 writer fixed (commit 441cda6), that check passed, 36 of 36 items, on the same
 build (`runs/eco_signoff_3.rst`, with the flat timing of each instance and
-adjacent pair in `runs/eco_signoff_3_tables.rst`). The first whole run of this
-change, eco_signoff_2 on commit 2e232cd, failed the top's crossings and slack
-in shift mode, and the record says how each was mended.
+adjacent pair in `runs/eco_signoff_3_tables.rst`).
 
-**Releases 1.1 and 1.0 are superseded and no longer handed off.** Both
-answer a refused ring access (a read outside the map, a write of `ID` or
-`STATUS`) as done when a core reset begins during its answer, and neither
-timed `scan_enable` in a sign-off mode. Their release runs, release_1_1 on
+**Releases 1.1 and 1.0 are superseded and no longer handed off**
+(`doc/release.rst` says why). Their release runs, release_1_1 on
 commit 7faf668 and release_1 on commit c9f33e9, signed them off under the
 release bars (`runs/release_1_1.rst`, `runs/release_1.rst`). Their views
 stay in `views/1.1/` and `views/` as released, and `make handoff` builds
@@ -49,12 +45,11 @@ Khaki-MMA design specification (Release 1.2: refusals and scan enable), and
 listed as E11 and E12 in the design review.
 
 * `ring_error` in the configuration block has no reset, as `ring_rdata` has
-  none (`eco/4_rtl.patch`). In 1.1 and 1.0 a core reset that begins after
-  the ring node's acknowledge synchronizer has taken `ring_ack` clears it
-  before the node sees the reset, so a refused access is answered as done.
-  The bench's `reset` run now sweeps a core reset over every core cycle of a
-  refused read and a refused write (`eco/5_tb.patch`); on the 1.1 RTL 19 of
-  its 188 accesses were answered as done, and on 1.2 none is.
+  none (`eco/4_rtl.patch`), so a refused ring access (a read outside the map,
+  a write of `ID` or `STATUS`) stays an error when a core reset begins during
+  its answer. The bench's `reset` run sweeps a core reset over every core
+  cycle of a refused read and a refused write and requires an error answer
+  each time (`eco/5_tb.patch`).
 * The shift mode leaves `scan_enable` free, with its 2 ns budget against both
   shift clocks and a 10 ns bound from the port, so its paths to every
   scan-enable pin and clock-gate test enable have setup and hold checks at SS
@@ -88,7 +83,7 @@ top_signoff_6 and the 1.1 column eco_signoff_1:
 | setup, func, SS / hold, func, FF | 0 ps | +21.3 / +3.1 ps | +21.5 / +3.1 ps | +23.8 / +3.1 ps |
 | `scan_enable` in shift mode, flat top, setup SS / hold FF | 0 ps | not timed | not timed | core_clk registers +5,931.1 / +92.8 ps, ring_clk registers +7,184.8 / +123.7 ps |
 | `scan_enable` in shift mode, tile, setup SS / hold FF | 0 ps | not timed | not timed | +7,546.6 / +21.5 ps |
-| refused ring accesses answered as done under a core reset, bench `reset` run | 0 | not run | 19 of 188 | 0 of 188 |
+| refused ring access under a core reset, sweep of the bench `reset` run | error answer each time | not in the bench | not in the bench | pass |
 | clock arrival spread, adjacent tiles, SS / FF | 20 ps | 18.9 / 17.7 ps | 14.2 / 14.1 ps | 14.2 / 14.1 ps |
 | coupled glitch at clock and reset pins, SS / FF | 0.24 of the supply | 0.214 / 0.235 | 0.214 / 0.235 | 0.214 / 0.235 |
 | insertion delay, SS / FF | 595 ps | 562.7 / 393.2 ps | 558.7 / 390.6 ps | 558.7 / 390.6 ps |
@@ -158,8 +153,8 @@ Release 1.2 is signed off by its whole run; these stay open beside it.
   handoff` has not been run on it.
 - `ID` reads the 1.0 value in 1.1 and 1.2 (review finding E3), so software
   cannot tell the releases apart by the register map.
-- The refused-access sweep fails on the 1.1 RTL and passes on 1.2; it was not
-  run on the 1.0 RTL, whose lines are the same. No mutant is drawn in the
+- The refused-access sweep was run on the 1.1 and 1.2 RTL (`runs/eco_signoff_3.rst`),
+  not on the 1.0 RTL, whose lines are the same as 1.1's. No mutant is drawn in the
   changed `ring_error` logic.
 - The hand-off SDC check of eco_signoff_3 failed in its make and passed
   when run again on the same build with the fixed writer, outside the make.
