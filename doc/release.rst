@@ -296,18 +296,16 @@ RTL change is laid out by the same ECO on the routed 1.0 top that adds the
 slot field of 1.1. The tile, the ports, the pins and the outline are those of
 1.0, and the 1.2 abstract equals 1.0's but for its first line.
 
-**Release 1.2 is signed off by the whole run eco_signoff_3; its release run
-is not made.** ``make signoff`` on a clean checkout of commit 4c081b2 gave::
+**Release 1.2 is signed off by the whole run eco_signoff_4; its release run
+is not made.** ``make signoff`` on a clean checkout of commit 321d61c gave::
 
    SIGNOFF PASS mma_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
    SIGNOFF PASS khaki_mma_eco: 31 passed; not applicable: antenna, faults, record
 
 with the frozen table and the ECO's goals passing and every one of the
-project's own checks passing at SS and FF on the ECO's layout but the
-hand-off SDC check. Its writer dropped the second input delay of
-``scan_enable`` in shift mode, and with the writer fixed (commit 441cda6) the
-check passed, 36 of 36 items, on the same build. The run record is
-``runs/eco_signoff_3.rst``. The views are committed in ``views/1.2/``, and
+project's own checks passing at SS and FF on the ECO's layout inside the
+make, the hand-off SDC check included (36 of 36 items). The run record is
+``runs/eco_signoff_4.rst``. The views are committed in ``views/1.2/``, and
 ``make handoff`` gathers the top's GDS, netlist, SPEF and SDC with them. A
 release run (``make signoff SIGNOFF_RELEASE=--release`` and ``make handoff``
 on a clean checkout) is still to be made, so the hand-off manifests of 1.2

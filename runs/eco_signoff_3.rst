@@ -166,7 +166,9 @@ a core reset (bench ``reset`` run)         RTL, this sweep)
 What went wrong or unchecked
 ----------------------------
 
-- eco_signoff_2 failed as above; eco_signoff_3 is the run of record.
+- eco_signoff_2 failed as above. eco_signoff_3's make failed the hand-off
+  SDC check; the run of record of release 1.2 is eco_signoff_4 (commit
+  321d61c, ``runs/eco_signoff_4.rst``), whose make passed every check.
 - The hand-off SDC check failed in eco_signoff_3's make and passed only when
   run again with the fixed writer on the same build, outside the make.
 - No release run was made on 1.2, so its figures have not been measured a

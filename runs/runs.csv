@@ -58,3 +58,4 @@ eco_signoff_1,2026-12-25,both,sign-off (clean make signoff),21.5,0,3.1,0,0,7728.
 release_1_1,2026-12-26,both,release (make signoff SIGNOFF_RELEASE=--release and make handoff),21.5,0,3.1,0,0,7728.7,"commit 7faf668 (layout of 6173fbf): SIGNOFF PASS mma_tile (29) and khaki_mma_eco (32) under the release bars; every figure equal to eco_signoff_1's record; every own check passes at SS and FF; hand-off SDC and abstracts pass; 2 h 24 min and 19 min, 29.9 GB"
 eco_signoff_2,2026-12-26,both,sign-off (clean make signoff),-1818.1,,3.1,0,0,7730.0,"commit 2e232cd (release 1.2, first try): SIGNOFF PASS mma_tile (28); SIGNOFF FAIL khaki_mma_eco (29 passed): crossings (reset ports unlisted in shift mode) and slack in shift mode (scan_enable to the ring-domain scan flops under the 1 ns crossing bound, -1.818 ns at SS); own scan-enable check fails alike, every other own check passes; 2 h 55 min"
 eco_signoff_3,2026-12-26,both,sign-off (clean make signoff),23.8,0,3.1,0,0,7730.0,"commit 4c081b2 (release 1.2): SIGNOFF PASS mma_tile (28) and khaki_mma_eco (31); frozen passes, 86 cells added (goal 150), 19 removed, 0 moved; scan_enable in shift mode setup +5931.1 / +7184.8 ps at SS and hold at FF on both clocks (runs/eco_signoff_3.rst)"
+eco_signoff_4,2026-12-26,both,sign-off (clean make signoff),23.8,0,3.1,0,0,7730.0,"commit 321d61c (release 1.2): SIGNOFF PASS mma_tile (28) and khaki_mma_eco (31); every own check passes inside the make at SS and FF, hand-off SDC 36 of 36; figures, routed DEF and GDS equal to eco_signoff_3; make exit 0, 2 h 35 min (runs/eco_signoff_4.rst)"

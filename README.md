@@ -12,23 +12,21 @@ collector, a sequencer and a configuration ring node.
 The picture of release 1.0 (layout of commit 8e3fab4) is drawn by
 `flow/top/picture.tcl` from the routed top.
 
-**Status: release 1.2, signed off by the whole run eco_signoff_3; its
+**Status: release 1.2, signed off by the whole run eco_signoff_4; its
 release run is not made.** Release 1.2 keeps a refused ring access an error
 through a core reset and times `scan_enable` in the sign-off's shift mode at
 both levels (see Release 1.2 below). Its RTL change is laid out by the same
 ECO on the routed 1.0 top that adds the slot field of 1.1, with the tile
-untouched. The whole run eco_signoff_3, `make signoff` on a clean checkout
-of commit 4c081b2, gave
+untouched. The whole run eco_signoff_4, `make signoff` on a clean checkout
+of commit 321d61c, gave
 
     SIGNOFF PASS mma_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
     SIGNOFF PASS khaki_mma_eco: 31 passed; not applicable: antenna, faults, record
 
 with the frozen table and the ECO's goals passing and every one of the
-project's own checks passing at SS and FF but the hand-off SDC check, whose
-writer dropped the second input delay of `scan_enable` in shift mode. With the
-writer fixed (commit 441cda6), that check passed, 36 of 36 items, on the same
-build (`runs/eco_signoff_3.rst`, with the flat timing of each instance and
-adjacent pair in `runs/eco_signoff_3_tables.rst`).
+project's own checks passing at SS and FF inside the make, which exited with
+0 (`runs/eco_signoff_4.rst`, with the flat timing of each instance and
+adjacent pair in `runs/eco_signoff_4_tables.rst`).
 
 **Releases 1.1 and 1.0 are superseded and no longer handed off**
 (`doc/release.rst` says why). Their release runs, release_1_1 on
@@ -70,9 +68,9 @@ widest adjacent-tile spread from 18.9 to 14.2 ps at SS.
 
 The picture, drawn by `flow/eco/picture.tcl` from the ECO's routed top of
 the development build of commit 0294c13, whose DEF equals that of
-eco_signoff_3, lights the 15 new flops of 1.1 among the collector's cells.
+eco_signoff_4, lights the 15 new flops of 1.1 among the collector's cells.
 
-Figures of the whole run eco_signoff_3 (commit 4c081b2); the 1.0 column is
+Figures of the whole run eco_signoff_4 (commit 321d61c); the 1.0 column is
 top_signoff_6 and the 1.1 column eco_signoff_1:
 
 | target | limit | 1.0 | 1.1 ECO | 1.2 ECO |
@@ -140,7 +138,7 @@ adjacent pair.
 
 `runs/signoff.csv` holds the figures that each level's last whole run
 recorded, `khaki_mma` from top_signoff_6 and `mma_tile` and `khaki_mma_eco`
-from eco_signoff_3, and `runs/runs.csv` the table of all runs. The whole make of top_signoff_6 took
+from eco_signoff_4, and `runs/runs.csv` the table of all runs. The whole make of top_signoff_6 took
 2 h 50 min and that of release_1 2 h 35 min, the top's sign-off 84 min of
 each, and the largest process held 27.0 and 27.1 GB.
 
@@ -149,15 +147,13 @@ each, and the largest process held 27.0 and 27.1 GB.
 Release 1.2 is signed off by its whole run; these stay open beside it.
 
 - No release run has been made on 1.2, so its figures have not been
-  measured a second time against the record of eco_signoff_3, and `make
-  handoff` has not been run on it.
+  measured under the release bars against the record, and `make handoff`
+  has not been run on it.
 - `ID` reads the 1.0 value in 1.1 and 1.2 (review finding E3), so software
   cannot tell the releases apart by the register map.
 - The refused-access sweep was run on the 1.1 and 1.2 RTL (`runs/eco_signoff_3.rst`),
   not on the 1.0 RTL, whose lines are the same as 1.1's. No mutant is drawn in the
   changed `ring_error` logic.
-- The hand-off SDC check of eco_signoff_3 failed in its make and passed
-  when run again on the same build with the fixed writer, outside the make.
 - For setup, the sign-off times `scan_enable` in shift mode by its 10 ns
   bound from the port (its 2 ns input delays count in the arrival), which
   leaves out the capturing clock's latency; each clock's own copy keeps its
